@@ -289,12 +289,12 @@ Tile ports
      - VC of the returned credit
    * - ``ring_in_*``
      - in
-     - 54
+     - 53
      - north
      - ring packet from the previous node, in ``ring_clk``
    * - ``ring_out_*``
      - out
-     - 54
+     - 53
      - south
      - ring packet to the next node, in ``ring_clk``
    * - ``scan_en``
@@ -386,12 +386,12 @@ tile for each of the eight ports as a packed array with the port index outermost
      - VC of that flit
    * - ``ring_in_*``
      - in
-     - 54
+     - 53
      - north
      - the switch's management ring, in ``ring_clk``
    * - ``ring_out_*``
      - out
-     - 54
+     - 53
      - south
      - the switch's management ring, in ``ring_clk``
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``

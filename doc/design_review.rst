@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and were given only
+the requirements and the plan. Each finding came with a concrete failing case, was checked
+against the plan, and the plan was fixed where it held. Rows 1 to 11 are the findings of that
+review. Rows 12 to 16 are the cases of a second review of the plan, which worked the link
+protocol through lost and corrupted messages. Later changes to the architecture are reviewed in
+the same way and add rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - The throughput goal equals the line rate. Measured from simulation time at 1 ps
+       resolution, from a rounded period, or over a window that includes the pipeline fill, a
+       port that loses no cycle reports 543.3 to 544.0 and fails the 544 bound.
+     - high
+     - ``port_gbps`` is 512 bits times 1.0625 GHz times the words committed at the crossbar
+       pins, over the core cycles counted from the port's first output word. The period in the
+       limits is 0.941176 ns.
+     - ``+test=workload``, and the check in ``+test=gaps`` that one idle cycle lowers the figure
+   * - 2
+     - A single credit-return lane for the whole block carries one return a cycle. Eight ports
+       commit two flits a cycle between them, so once the first credits are spent each port
+       falls to 272 Gb/s.
+     - high
+     - ``cb_`` has one lane for each port, and the pool takes up to eight returns a cycle.
+     - ``+test=workload``, run long enough to cycle each credit several times, and
+       ``+test=credits``
+   * - 3
+     - The acknowledgment path was counted as four cycles by a count under which the egress bus
+       would take one. Counted as the egress bus is, the path with its reserve stages is seven
+       cycles, over the bound of six.
+     - medium
+     - Latency is counted as for the egress bus. The acknowledgment is loaded at edge 4 and
+       sampled at edge 5, with one register in reserve.
+     - the six-edge assertion on each flit in all bench runs, the two-cycle egress assertion in
+       the same count, and the Murphi model ``pipeline``
+   * - 4
+     - A stage gated by its own valid holds ``xbar_valid`` and ``xbar_commit`` at 1 after the
+       last word, so the crossbar sees the committed word again in each idle cycle. A gated
+       flip-flop with a synchronous reset and a gate shut during reset leaves reset holding its
+       old value.
+     - high
+     - Only data bits are gated. Valid, first, last, commit and drop load in each cycle, and a
+       gated flip-flop has no reset unless its gate enable includes the reset.
+     - ``+test=gaps``, gate simulations from random start states, and the four-state reset
+       simulation
+   * - 5
+     - The VC tag reaches the crossbar with word 0, before the CRC verdict. A flipped tag bit
+       sends words to a VC without credit, or to a VC beyond ``VC_COUNT``, and indexes the
+       per-VC counters out of range.
+     - medium
+     - A tag of ``VC_COUNT`` or more is forced to VC 0 and the flit dropped. ``xbar_vc`` is
+       provisional until the last word, and *Interface* states how the central buffer treats a
+       dropped flit's words. CRC drops are counted per port.
+     - ``+test=header`` and ``+test=virus``, which corrupt header bits
+   * - 6
+     - A tile's core reset alone, while the ring runs, leaves a ring access to a core register
+       waiting for an acknowledge that the reset holds off. The single outstanding access stalls
+       the ring, and the stale access completes after the reset.
+     - high
+     - The ring node receives the core reset through a synchronizer into ``ring_clk``, answers
+       core-register accesses at once with status 1 while it is asserted, and starts no
+       transfer. The minimum reset length covers that synchronizer.
+     - ``+test=reset_core``, ``+test=reset_min`` and ``+test=ring``
+   * - 7
+     - A lost replay request or a corrupted replayed flit leaves the receiver in replay wait
+       with all later flits discarded and the acknowledgment stuck.
+     - high
+     - A replay timer re-raises the request in replay wait (made independent of received flits
+       by row 12). The message model's reverse path can lose messages.
+     - the Murphi model ``link`` and ``+test=replay_loss``
+   * - 8
+     - On the 50 um checkerboard the nearest bumps of one rail are 70.7 um apart, and a tile
+       about 50 um wide can have one VDD bump over it. Scaled to the tile's estimated power
+       under the virus, the drop at a single-bump position is about 4 to 5%, over a 2.0% tile
+       share.
+     - high
+     - The top owns an M8 and M9 mesh over the whole die, the tile's grid ends in M6 power pins,
+       and the share starts at 1.5% for each level (1.25% at the virus run's power), to be moved
+       after the first measured pass. The sweep covers the eight tile positions and offsets in
+       steps of at most 5 um. The bump array stays as required, and the grid is designed to meet
+       it.
+     - the first full pass's drop at both levels and the worst-offset sweep, with hot-spot maps
+   * - 9
+     - The west third of the tile was to hold the input register, the whole CRC fold with its
+       term registers, and egress stage 2, about 73% density before taps, clock tree and repair.
+     - medium
+     - The ingress and the fold take the west 40% of the width, and egress stage 2 moves to the
+       middle.
+     - the tile's placed density and congestion maps in runs/
+   * - 10
+     - Each top port needs a buffer and the retiming stage holds about 4,200 flip-flops, so the
+       top places about 25,000 instances, not 16,000. A spine sized from 16,000 cells is too
+       narrow.
+     - medium
+     - The spine and the west channel are sized from about 25,000 placed instances. The planned
+       logic size stays 16,000 cells until trial synthesis, and runs/ records both counts.
+     - the top's first synthesis and placement counts in runs/
+   * - 11
+     - The cell setting in the limits is twice each level's estimate, and the size check allows
+       one and a half times the setting, so it alone would pass a tile of 63,000 synthesized
+       cells.
+     - low
+     - Not adopted. The counts are estimates until trial synthesis, and synthesis settings alone
+       move them by half, so a tighter ceiling would fail on settings rather than design. Area
+       is bounded instead by the die-area goal that joins the limits at RTL freeze.
+     - the first synthesis count in runs/, and the area goal from RTL freeze on
+   * - 12
+     - The replay request is repeated only when another flit arrives after the timer expires.
+       A partner with nothing more to send, whose request was lost, sends no further flit,
+       and the port hangs.
+     - high
+     - The timer's expiry itself raises the request again and restarts the timer, with no
+       received flit needed.
+     - ``+test=replay_loss`` with an idle sender, and the Murphi model ``link``
+   * - 13
+     - Only the partner's acknowledgment reaches the local transmit block. Its replay requests
+       and credits are lost, so the local sender never replays and runs out of credit.
+     - high
+     - The partner's acknowledgment, replay request and credit fields of each flit with a good
+       CRC, data or control, accepted or dropped, are passed on the ``tx_peer_`` ports.
+     - the bench's check of the partner's fields on each good flit, ``+test=replay_loss``,
+       ``+test=credits`` and the Murphi model ``link``
+   * - 14
+     - Credits return only on data flits, and a data flit needs a credit. Two ports that have
+       spent their credits wait on each other for ever.
+     - high
+     - Control flits carry the acknowledgment, replay request and credits with no sequence
+       number and no credit, and are dropped to the crossbar. Credits travel as cumulative
+       totals per VC modulo 256, so a lost or repeated flit neither loses nor doubles a credit.
+     - ``+test=credits``, ``+test=header`` (control flits) and the Murphi model ``link``
+   * - 15
+     - A good flit with a VC tag the port does not support is dropped without being accepted.
+       The partner replays it, it is dropped again, and the port replays for ever.
+     - high
+     - A good expected flit with a tag of ``VC_COUNT`` or more is accepted and acknowledged, then
+       dropped and counted as a port error. A flit on a VC where the partner holds no credit is
+       treated the same way.
+     - ``+test=header`` and ``+test=credits``
+   * - 16
+     - The stream has no flit-start marker. A reset that ends in the middle of a flit leaves the
+       word position misaligned, and each later flit fails its CRC.
+     - high
+     - ``fec_side[0]`` marks word 0. After a reset the tile discards words until it sees the
+       mark, and it realigns whenever the mark appears inside an open flit.
+     - ``+test=framing``, ``+test=reset_core`` and the Murphi model ``pipeline`` (early start
+       word)

@@ -1,0 +1,151 @@
+Integration notes
+=================
+
+Kitimat-LLR is placed eight times in the switch, each copy between the crossbar on its east side
+and the transmit blocks of its eight ports on its west side. Ports, registers and the reset
+contract are in *Interface*. Sizes, budgets and targets are in *Kitimat-LLR specification*. A
+figure marked as to be measured has no measured value yet.
+
+Placement
+---------
+
+The block is a tall rectangle with its tile column along the west side and its spine along the
+east edge. Tile 0 is at the north. Port ``p``'s west and east pins face tile ``p``, so each
+port's transmit block and crossbar connection should sit level with that tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``fec_``, ``egr_out_``, ``tx_``
+   * - east
+     - ``xbar_``, ``egr_in_``, ``cb_``, ``core_clk``, ``ring_clk``, ``core_rst_n``,
+       ``ring_rst_n``, ``scan_en``
+   * - north
+     - ``ring_in_``, ``scan_in``
+   * - south
+     - ``ring_out_``, ``scan_out``
+
+The outline is planned at about 70 um by 1,120 um, and the final size is to be measured from the
+floorplan. The block routes signals on M1 to M7 and owns a power mesh on M8 and M9 over its
+whole area, so no chip wiring crosses it. Each port has its own buffer at the pin, and the
+budgets at the pins assume a ``BUFx4`` driver and a 5 fF load.
+
+There is no backpressure. The crossbar must take a word from each port in each cycle, the
+transmit block must take each ``tx_`` pulse, and the central buffer must free the words of a
+flit that ends with ``xbar_drop``, or that a new first word cuts short, without returning a
+credit. The egress bus passes the block in two cycles and the ``tx_`` outputs add no register at
+the top.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - provided by the chip
+   * - ``core_clk``
+     - 1.0625 GHz (941.176 ps) in functional mode, 100 MHz in scan shift
+   * - ``ring_clk``
+     - 250 MHz, asynchronous to ``core_clk``, 100 MHz in scan shift
+   * - ``core_rst_n``
+     - active low, asynchronous, held low for at least 80 ns
+   * - ``ring_rst_n``
+     - active low, asynchronous, held low for at least 80 ns
+
+The two resets may be asserted alone or together, in any order, and the block synchronizes
+both. The clock insertion delay at the pins is to be measured from the routed block.
+
+A core reset is a link reset. After it the tile expects sequence number 0 and reports an
+acknowledgment of 4095, so the link partner must restart its sequence as well. Words that arrive
+before the reset has passed the block's synchronizer and pipeline (up to six ``core_clk``
+cycles after ``core_rst_n`` rises) are not taken. A ring reset alone leaves traffic running and
+drops any ring access in progress without a response.
+
+Management ring
+---------------
+
+The block is one station of the switch's management ring. A request whose ``node[7:4]`` is not
+0 is forwarded with that field lowered by one. With ``node[7:4]`` at 0, ``node[3:0]`` selects
+tile 0 to 7 or the pool registers (8), and units 9 to 15 answer at once with status 2.
+Responses and other stations' requests pass one ``ring_clk`` cycle late and unchanged. The
+station sends its own response in the first cycle in which it has nothing else to forward.
+
+The manager keeps one access outstanding for each block. A request that arrives while one is
+being served is answered with status 3, and an access to a tile whose core side is in reset
+with status 1. A ring reset drops an access without a response, so the manager needs a time-out
+on each access. The latency of an access, through up to ten internal hops and the
+node's handshake into ``core_clk``, is to be measured. The register map is in *Interface*,
+"Tile registers" and "Top registers (unit 8)".
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - edge
+     - use
+   * - ``scan_en``
+     - east
+     - 1 in shift, which also holds all clock gates open
+   * - ``scan_in[7:0]``
+     - north
+     - chain inputs
+   * - ``scan_out[7:0]``
+     - south
+     - chain outputs
+
+The block is full scan with eight chains. Chains 0 to 6 hold ``core_clk`` flip-flops and chain 7
+``ring_clk`` flip-flops. Each chain runs from the north edge through tile 0 to tile 7 and the top's
+flip-flops to the south edge. The kit's scan flip-flop has only an inverted output, so a chain's
+polarity follows from its stitched netlist. Chain lengths are estimated at about 6,700
+flip-flops for a ``core_clk`` chain, and the stitched lengths are to be measured.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the signed-off databases into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - levels
+     - note
+   * - GDS
+     - top with the tiles merged, tile
+     - layout for chip assembly
+   * - LEF
+     - tile abstract
+     - pins and blockages of the hardened tile
+   * - Liberty
+     - tile and top
+     - one file for each corner (SS, TT, FF), each written in a separate session so that
+       the fast view does not take the slow corner's delays
+   * - netlists
+     - tile and top
+     - Verilog, with scan stitched
+   * - SPEF
+     - tile and top
+     - parasitics for each corner
+   * - SDC
+     - tile and top
+     - ``func`` and ``shift`` modes
+
+The timing and IR-drop reports go with the views. The register map is *Interface*.
+
+Power
+-----
+
+The package provides a VDD and VSS bump array at 50 um pitch in x and y over the whole block,
+the two rails alternating as a checkerboard, with each bump landing on the block's M9 straps
+under a 20 um square. The block's M8 and M9 mesh spreads the current to the tiles. The drop is
+checked at the worst offset of the array against a tile, found in steps of at most 5 um over
+one period, so the array may sit at any offset to the block as long as its pitch and
+checkerboard are kept. The drop at both levels, and the power under the power-virus run and the
+sustained workload, are to be measured.
