@@ -501,10 +501,25 @@ Partner's fields
 
 For every flit with a good CRC, data or control, accepted or dropped, the tile pulses
 ``tx_peer_valid`` and presents the flit's ``ack``, ``replay``, ``replay_seq``, ``credit``,
-``credit_vc`` and ``credit_total`` fields. It does not filter them. The transmit block treats
-an ``ack`` behind the last one as no change, acts on each replay request, and takes from
-``credit_total`` its difference to the last total on that VC when that difference, modulo 256,
-is from 1 to 127. A lost or repeated flit then neither loses nor doubles a credit.
+``credit_vc`` and ``credit_total`` fields. It does not filter them.
+
+The link is correct only if the transmit block at each end keeps these rules, which the
+protocol models check and the testbench's partner keeps:
+
+- An ``ack`` behind the last one is no change.
+- A replay request is acted on only if its ``replay_seq`` lies between the flit after the last
+  ``ack`` and the next flit not yet sent. A request that is still waiting to be sent when its
+  flit is accepted otherwise arrives beside an ``ack`` that already covers it.
+- The difference between a ``credit_total`` and the last total on that VC is taken when it is
+  from 1 to 127 modulo 256, and ignored otherwise. A lost or repeated flit then neither loses
+  nor doubles a credit.
+- Every VC's ``credit_total`` is sent again in turn, changed or not. Otherwise the loss of the
+  one flit that carried a VC's last credits stops that VC for ever.
+- At most 2048 flits are unacknowledged, so that a duplicate is never taken for a flit ahead.
+- When the acknowledgment has not advanced for a set time while flits are unacknowledged, the
+  transmitter replays from the oldest of them. The start bit of ``fec_side`` comes from the FEC
+  block's own alignment and is not disturbed by errors in the payload, so a whole flit can only
+  vanish across a reset, but that case has no other recovery.
 
 Credits
 -------
