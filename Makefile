@@ -1,0 +1,81 @@
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+FLOW_WORK := $(ROOT)/build/flow
+TILE_RESULTS := $(FLOW_WORK)/results/asap7/llr_tile/base
+TOP_RESULTS := $(FLOW_WORK)/results/asap7/llr_top/base
+THREADS ?= 8
+
+# the platform sets DONT_USE_CELLS itself, so it is given on the command line
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(FLOW_WORK) \
+       NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+TILE_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/llr_tile/config.mk
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/llr_top/config.mk
+
+SIGNOFF = signoff run
+
+.PHONY: all ci model model-python bench mutants early floorplan-check \
+        tile-synth tile-place tile top-synth top-place top handoff signoff clean
+
+all: tile top
+
+# function
+
+model: model-python
+	model/murphi/run.sh
+
+model-python:
+	python3 -m unittest discover -s model/tests -t .
+	python3 -m model.llr_model check
+
+bench:
+	$(SIGNOFF) signoff/llr_top.toml --only lock,design,bench --out build/signoff/bench_top
+	$(SIGNOFF) signoff/llr_tile.toml --only lock,design,bench --out build/signoff/bench_tile
+
+mutants:
+	$(SIGNOFF) signoff/llr_top.toml --only mutants -j $(THREADS) --out build/signoff/mutants_top
+	$(SIGNOFF) signoff/llr_tile.toml --only mutants -j $(THREADS) --out build/signoff/mutants_tile
+
+# tile
+
+tile-synth:
+	$(TILE_FLOW) synth
+
+tile-place: tile-synth
+	$(TILE_FLOW) $(TILE_RESULTS)/3_3_place_gp.odb
+
+tile:
+	$(TILE_FLOW) finish
+	$(TILE_FLOW) generate_abstract
+
+# top
+
+top-synth:
+	$(TOP_FLOW) synth
+
+top-place: top-synth
+	$(TOP_FLOW) $(TOP_RESULTS)/3_3_place_gp.odb
+
+top: tile
+	$(TOP_FLOW) finish
+
+# checks on the placed design
+
+floorplan-check:
+	python3 scripts/check_floorplan.py --level llr_tile --results $(TILE_RESULTS)
+
+early:
+	$(SIGNOFF) signoff/llr_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb --out build/signoff/early_tile
+	$(SIGNOFF) signoff/llr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
+
+ci: model-python bench mutants tile-place floorplan-check early
+
+# sign-off
+
+signoff: top
+	$(SIGNOFF) signoff/llr_tile.toml -j $(THREADS)
+	$(SIGNOFF) signoff/llr_top.toml -j $(THREADS)
+
+clean:
+	rm -rf $(FLOW_WORK) build/signoff

@@ -1,0 +1,79 @@
+# clocks
+create_clock -name core_clk -period 941.176 [get_ports core_clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Scan shift is off in functional mode, and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# budgets from the mean register arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# fec words in, behind the top's west port buffers
+set_input_delay {*}$core -max 415 [get_ports fec_*]
+set_input_delay {*}$core -min 0 [get_ports fec_*]
+
+# egress bus in from the spine, out through the west port buffers
+set_input_delay {*}$core -max 510 [get_ports egr_in_*]
+set_input_delay {*}$core -min 0 [get_ports egr_in_*]
+set_output_delay {*}$core -max 415 [get_ports egr_out_*]
+set_output_delay {*}$core -min 0 [get_ports egr_out_*]
+
+# crossbar words to the spine's retiming register
+set_output_delay {*}$core -max 540 [get_ports xbar_*]
+set_output_delay {*}$core -min 0 [get_ports xbar_*]
+
+# acknowledgment, replay and credit exports through the west port buffers
+set_output_delay {*}$core -max 465 [get_ports tx_*]
+set_output_delay {*}$core -min 0 [get_ports tx_*]
+
+# credit pool, registered in the spine
+set_input_delay {*}$core -max 495 [get_ports {pool_grant_* pool_ret_*}]
+set_input_delay {*}$core -min 0 [get_ports {pool_grant_* pool_ret_*}]
+set_output_delay {*}$core -max 495 [get_ports pool_req_*]
+set_output_delay {*}$core -min 0 [get_ports pool_req_*]
+
+# core reset from the spine's reset pipeline, which leaves the tile most of the cycle for its fanout
+set_input_delay {*}$core -max 250 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+
+# ring hop and ring reset
+set_input_delay {*}$ring -max 1600 [get_ports {ring_in_* ring_rst_n}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_* ring_rst_n}]
+set_output_delay {*}$ring -max 1600 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+
+# scan hop to the next tile, chains 0 to 6 on core_clk and chain 7 on ring_clk
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 375 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 375 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 1600 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring -max 1600 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
+
+# core_clk and ring_clk are asynchronous: bound each crossing to one core_clk period, from
+# the launching register's clock pin, since the synchronizer and handshake rely on it.
+set_max_delay -ignore_clock_latency 941.176 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# the same bound from ring_clk to core_clk
+set_max_delay -ignore_clock_latency 941.176 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# a crossing has no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# the same, from ring_clk to core_clk
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
