@@ -78,7 +78,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/llr_model",
-  "macros": [],
+  "macros": [
+    "llr_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/llr_top/config.mk",

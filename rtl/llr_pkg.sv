@@ -1,7 +1,7 @@
 package llr_pkg;
 
   // sizing
-  localparam int VC_COUNT = 8;
+  localparam int VC_COUNT = 6;
   localparam int VC_BITS = 4;
   localparam int SEQ_BITS = 12;
   localparam int WORD_BITS = 512;
