@@ -63,7 +63,8 @@ top: tile
 # checks on the placed design
 
 floorplan-check:
-	python3 scripts/check_floorplan.py --level llr_tile --results $(TILE_RESULTS)
+	python3 scripts/check_floorplan.py --config flow/llr_tile/config.mk \
+	  --floorplan $(TILE_RESULTS)/2_floorplan.odb --placed $(TILE_RESULTS)/3_3_place_gp.odb
 
 early:
 	$(SIGNOFF) signoff/llr_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb --out build/signoff/early_tile

@@ -46,8 +46,8 @@ set_input_delay {*}$core -min 0 [get_ports {pool_grant_* pool_ret_*}]
 set_output_delay {*}$core -max 495 [get_ports pool_req_*]
 set_output_delay {*}$core -min 0 [get_ports pool_req_*]
 
-# core reset from the spine's reset pipeline, which leaves the tile most of the cycle for its fanout
-set_input_delay {*}$core -max 250 [get_ports core_rst_n]
+# core reset from the spine's reset pipeline into the tile's own reset register
+set_input_delay {*}$core -max 495 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 
 # ring hop and ring reset

@@ -91,9 +91,18 @@ module llr_tile
   logic [VC_BITS-1:0] header_credit_vc;
   logic [CREDIT_TOTAL_BITS-1:0] header_credit_total;
 
+  // local core reset
+  // the reset is registered at the tile's east edge so that its fanout to every core
+  // flip-flop has a whole cycle, instead of what is left after the top's reset pipeline
+  logic core_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+  end
+
   llr_ingress ingress (
     .clock(core_clk),
-    .reset_n(core_rst_n),
+    .reset_n(core_reset_n),
     .test_enable(scan_en),
     .fec_valid(fec_valid),
     .fec_data(fec_data),
@@ -124,7 +133,7 @@ module llr_tile
 
   llr_crc crc (
     .clock(core_clk),
-    .reset_n(core_rst_n),
+    .reset_n(core_reset_n),
     .test_enable(scan_en),
     .word_valid(word_valid),
     .word_data(word_data),
@@ -160,7 +169,7 @@ module llr_tile
 
   llr_seq_check seq_check (
     .clock(core_clk),
-    .reset_n(core_rst_n),
+    .reset_n(core_reset_n),
     .test_enable(scan_en),
     .frame_last(frame_last),
     .frame_abort(frame_abort),
@@ -204,7 +213,7 @@ module llr_tile
   // data pipeline
   llr_data_pipe data_pipe (
     .clock(core_clk),
-    .reset_n(core_rst_n),
+    .reset_n(core_reset_n),
     .test_enable(scan_en),
     .word_valid(word_valid),
     .word_data(word_data),
@@ -244,7 +253,7 @@ module llr_tile
 
   llr_credits credits (
     .clock(core_clk),
-    .reset_n(core_rst_n),
+    .reset_n(core_reset_n),
     .pool_grant_valid(pool_grant_valid),
     .pool_grant_vc(pool_grant_vc),
     .pool_ret_valid(pool_ret_valid),
@@ -272,7 +281,7 @@ module llr_tile
   // export to the transmit block
   llr_export export_registers (
     .clock(core_clk),
-    .reset_n(core_rst_n),
+    .reset_n(core_reset_n),
     .accept_pulse(accept_pulse),
     .ack_seq(ack_seq),
     .replay_pulse(replay_pulse),
@@ -306,7 +315,7 @@ module llr_tile
   // egress pass-through
   llr_egress egress (
     .clock(core_clk),
-    .reset_n(core_rst_n),
+    .reset_n(core_reset_n),
     .test_enable(scan_en),
     .egr_in_valid(egr_in_valid),
     .egr_in_data(egr_in_data),
@@ -317,7 +326,7 @@ module llr_tile
   // registers and ring node
   llr_tile_regs tile_regs (
     .clock(core_clk),
-    .reset_n(core_rst_n),
+    .reset_n(core_reset_n),
     .reg_valid(reg_valid),
     .reg_addr(reg_addr),
     .reg_write(reg_write),
@@ -349,7 +358,7 @@ module llr_tile
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(core_reset_n),
     .in_valid(ring_in_valid),
     .in_resp(ring_in_resp),
     .in_node(ring_in_node),

@@ -65,7 +65,7 @@ output_ns = [0.0, 0.495]
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.495]
 
 [[timing.port]]
 name = "ring_in_*"
