@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates and 28 ps of setup uncertainty, with scan flip-flops and clock
+gates in, and ideal clocks before the clock tree. Overflow is the global router's estimate at
+placement. Area is the synthesized cell area. The record of each run is in the file named in
+the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - vc-sweep
+     - tile
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 19,431 to 26,599
+     - 2,928 to 3,764
+     - ``2026-12-24_vc_count.rst``
+   * - tile-place-1
+     - tile
+     - detailed placement
+     - +9.3
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 23,066
+     - 3,353
+     - ``2026-12-24_tile_placement.rst``
+   * - tile-cts-1
+     - tile
+     - clock tree (stopped)
+     - -31.7
+     - --
+     - 3,946 endpoints
+     - --
+     - not run
+     - 23,066
+     - 3,353
+     - ``2026-12-24_tile_placement.rst``
+   * - tile-place-2
+     - tile
+     - detailed placement
+     - +98.2
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 21,355
+     - 3,155
+     - ``2026-12-24_tile_placement.rst``
