@@ -547,9 +547,15 @@ granted on that VC, if ``free`` is above 0 and that port's loans on the VC are b
 ``LOAN_LIMIT``. The grant takes one from ``free``, adds one to the port's loans and clears its
 request. A ``cb_valid`` return for port ``p`` on a VC where ``p`` holds loans repays the pool:
 the loan count falls by one and ``free`` rises by one. Any other return goes to tile ``p`` as
-``pool_ret_valid``. A grant sees ``free`` as it was at the start of the cycle, so credits repaid
-in a cycle can be lent from the next one. Up to eight returns and one grant may meet on a VC in
-one cycle, and all take effect. A ``cb_vc`` of ``VC_COUNT`` or more is ignored.
+``pool_ret_valid``. A grant sees ``free`` as it was at the start of the cycle, and a repaid
+credit reaches ``free`` one cycle after the loan count falls, so credits repaid in a cycle can
+be lent two cycles later. Up to eight returns and one grant may meet on a VC in one cycle, and
+all take effect. A ``cb_vc`` of ``VC_COUNT`` or more is ignored.
+
+A tile's ``pool_grant_`` port carries one VC a cycle. When one port wins grants on several VCs
+in the same cycle, the grants wait and go to the port one a cycle, lowest VC first; loans and
+``free`` are counted when the grant is decided. A request reaches its grant three edges after
+``pool_req_valid`` at the earliest. A written ``LOAN_LIMIT`` takes effect two cycles later.
 
 Register ring
 -------------
@@ -563,7 +569,8 @@ and 9 to 15 answer at once with status 2. Responses and other blocks' requests p
 station one ``ring_clk`` cycle late and unchanged. The station sends its own response, with the
 request's ``node``, ``addr`` and ``write`` and ``resp`` set, in the first cycle in which it has
 nothing else to forward. A request that arrives while one is being served is answered with
-status 3.
+status 3, or with status 2 if its unit is 9 to 15. A response with status 1, 2 or 3 carries
+data 0.
 
 Inside the block the ring runs from the ring controller through tile 0 to tile 7, then the top's
 register node, and back. Its packets use the same fields, with ``node`` counting the nodes to
