@@ -3,6 +3,7 @@
   "files": [
     "rtl/llr_pkg.sv",
     "rtl/llr_clock_gate.sv",
+    "rtl/llr_gated_register.sv",
     "rtl/llr_sync.sv",
     "rtl/llr_xor_tree.sv",
     "rtl/llr_crc_row.sv",

@@ -61,7 +61,6 @@ module llr_crc
   // edge 1: partial fold
   logic [SLICES-1:0][CRC_BITS-1:0] term_next;
   logic [SLICES-1:0][CRC_BITS-1:0] term;
-  logic term_clock;
 
   for (genvar s = 0; s < SLICES; s++) begin : slice
     for (genvar r = 0; r < CRC_BITS; r++) begin : row
@@ -75,16 +74,13 @@ module llr_crc
     end
   end
 
-  llr_clock_gate term_gate (
+  llr_gated_register #(.WIDTH(SLICES * CRC_BITS)) term_register (
     .clock(clock),
     .enable(word_valid),
     .test_enable(test_enable),
-    .gated_clock(term_clock)
+    .data_in(term_next),
+    .data_out(term)
   );
-
-  always_ff @(posedge term_clock) begin
-    term <= term_next;
-  end
 
   // edge 2: remainder and residue
   logic [CRC_BITS-1:0] remainder;

@@ -25,18 +25,14 @@ module llr_data_pipe
 
   // edge 1: stage 1
   logic [WORD_BITS-1:0] stage1_data;
-  logic stage1_clock;
 
-  llr_clock_gate stage1_gate (
+  llr_gated_register #(.WIDTH(WORD_BITS)) stage1_register (
     .clock(clock),
     .enable(word_valid),
     .test_enable(test_enable),
-    .gated_clock(stage1_clock)
+    .data_in(word_data),
+    .data_out(stage1_data)
   );
-
-  always_ff @(posedge stage1_clock) begin
-    stage1_data <= word_data;
-  end
 
   // edge 2: stage 2
   logic stage2_valid;
@@ -44,7 +40,6 @@ module llr_data_pipe
   logic stage2_last;
   logic [VC_BITS-1:0] stage2_vc;
   logic [WORD_BITS-1:0] stage2_data;
-  logic stage2_clock;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -60,16 +55,13 @@ module llr_data_pipe
     end
   end
 
-  llr_clock_gate stage2_gate (
+  llr_gated_register #(.WIDTH(WORD_BITS)) stage2_register (
     .clock(clock),
     .enable(frame_valid),
     .test_enable(test_enable),
-    .gated_clock(stage2_clock)
+    .data_in(stage1_data),
+    .data_out(stage2_data)
   );
-
-  always_ff @(posedge stage2_clock) begin
-    stage2_data <= stage1_data;
-  end
 
   // edge 3: stage 3
   logic stage3_valid;
@@ -77,7 +69,6 @@ module llr_data_pipe
   logic stage3_last;
   logic [VC_BITS-1:0] stage3_vc;
   logic [WORD_BITS-1:0] stage3_data;
-  logic stage3_clock;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -93,19 +84,15 @@ module llr_data_pipe
     end
   end
 
-  llr_clock_gate stage3_gate (
+  llr_gated_register #(.WIDTH(WORD_BITS)) stage3_register (
     .clock(clock),
     .enable(stage2_valid),
     .test_enable(test_enable),
-    .gated_clock(stage3_clock)
+    .data_in(stage2_data),
+    .data_out(stage3_data)
   );
 
-  always_ff @(posedge stage3_clock) begin
-    stage3_data <= stage2_data;
-  end
-
   // edge 4: crossbar output register
-  logic output_clock;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -125,15 +112,12 @@ module llr_data_pipe
     end
   end
 
-  llr_clock_gate output_gate (
+  llr_gated_register #(.WIDTH(WORD_BITS)) output_register (
     .clock(clock),
     .enable(stage3_valid),
     .test_enable(test_enable),
-    .gated_clock(output_clock)
+    .data_in(stage3_data),
+    .data_out(xbar_data)
   );
-
-  always_ff @(posedge output_clock) begin
-    xbar_data <= stage3_data;
-  end
 
 endmodule

@@ -13,8 +13,6 @@ module llr_egress
 
   logic stage1_valid;
   logic [EGRESS_BITS-1:0] stage1_data;
-  logic stage1_clock;
-  logic stage2_clock;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -26,26 +24,20 @@ module llr_egress
     end
   end
 
-  llr_clock_gate stage1_gate (
+  llr_gated_register #(.WIDTH(EGRESS_BITS)) stage1_register (
     .clock(clock),
     .enable(egr_in_valid),
     .test_enable(test_enable),
-    .gated_clock(stage1_clock)
+    .data_in(egr_in_data),
+    .data_out(stage1_data)
   );
 
-  always_ff @(posedge stage1_clock) begin
-    stage1_data <= egr_in_data;
-  end
-
-  llr_clock_gate stage2_gate (
+  llr_gated_register #(.WIDTH(EGRESS_BITS)) stage2_register (
     .clock(clock),
     .enable(stage1_valid),
     .test_enable(test_enable),
-    .gated_clock(stage2_clock)
+    .data_in(stage1_data),
+    .data_out(egr_out_data)
   );
-
-  always_ff @(posedge stage2_clock) begin
-    egr_out_data <= stage1_data;
-  end
 
 endmodule

@@ -38,7 +38,6 @@ module llr_ingress
   // edge 0: input register
   logic word_start;
   logic word_uncorrectable;
-  logic word_clock;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -52,16 +51,13 @@ module llr_ingress
     end
   end
 
-  llr_clock_gate word_gate (
+  llr_gated_register #(.WIDTH(WORD_BITS)) word_register (
     .clock(clock),
     .enable(fec_valid),
     .test_enable(test_enable),
-    .gated_clock(word_clock)
+    .data_in(fec_data),
+    .data_out(word_data)
   );
-
-  always_ff @(posedge word_clock) begin
-    word_data <= fec_data;
-  end
 
   // framing
   logic flit_open;

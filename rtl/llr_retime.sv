@@ -18,8 +18,6 @@ module llr_retime (
   output logic out_drop
 );
 
-  logic data_clock;
-
   // control
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -38,16 +36,12 @@ module llr_retime (
   end
 
   // data, gated by valid
-  llr_clock_gate u_data_gate (
+  llr_gated_register #(.WIDTH(llr_pkg::WORD_BITS + llr_pkg::VC_BITS)) u_data_register (
     .clock(clock),
     .enable(in_valid),
     .test_enable(test_enable),
-    .gated_clock(data_clock)
+    .data_in({in_vc, in_data}),
+    .data_out({out_vc, out_data})
   );
-
-  always_ff @(posedge data_clock) begin
-    out_data <= in_data;
-    out_vc <= in_vc;
-  end
 
 endmodule
