@@ -48,3 +48,17 @@ The worst path is now the ring-to-core crossing bound (``ring_node.reg_addr`` to
 router's estimate at placement gives at most 90% of a gcell's capacity. The floorplan check
 passes, with chains of 731 or 732 flip-flops on ``core_clk`` and 145 on ``ring_clk``.
 Pictures: ``images/llr_tile_placed_layout.png``, ``_density.png`` and ``_congestion.png``.
+
+tile-place-3 (clock gates in 64-bit slices)
+-------------------------------------------
+
+The wide gated registers were split so that each clock gate drives 64 flip-flops at most (a
+change made for the clock tree, see tile-cts-1). 21,352 cells, outline 54.27 by 135.54 um,
+51.65% at the floorplan and 53.83% after placement, worst setup slack +88.1 ps and no TNS.
+The early sign-off run on the globally placed database passes lock, placement (taps), sdc,
+constrained and exceptions::
+
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+    figures: timed_endpoints=23660 exceptions=10 excepted_endpoints=2808

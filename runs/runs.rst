@@ -65,3 +65,14 @@ the last column.
      - 21,355
      - 3,155
      - ``2026-12-24_tile_placement.rst``
+   * - tile-place-3
+     - tile
+     - detailed placement
+     - +88.1
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 21,352
+     - 3,162
+     - ``2026-12-24_tile_placement.rst``

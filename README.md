@@ -1,0 +1,72 @@
+# Kitimat-LLR
+
+Kitimat-LLR is the link-layer retry receiver for eight ports of a 64-port scale-up switch, in
+ASAP7 at 1.0625 GHz. Each port's tile takes a 512-bit word and a 48-bit sideband a cycle from
+the FEC block, checks each 256-byte flit's CRC-32 and sequence number (go-back-N with a replay
+timer), streams the words to the crossbar with commit or drop on the last word, returns
+acknowledgments, replay requests and credits to the port's transmit block, and carries the
+crossbar's 576-bit egress bus through in exactly two cycles. The top `llr_top` holds eight
+hardened `llr_tile` copies in one column and a spine with the crossbar retiming stage, a credit
+pool shared across the ports, the register-ring controller and the reset synchronizers.
+
+![placed tile](runs/images/llr_tile_placed_layout.png)
+
+The placed tile (run tile-place-3), west edge on the left: input register and CRC fold, then
+the data pipeline, with the crossbar output register and egress stage 1 along the east edge.
+
+## Status
+
+The design is **not signed off**. RTL, testbench, models, constraints and the flow through
+placement are in at both levels. Clock trees, routing, GDS and the whole sign-off runs are
+open. Figures below come from the runs named, on commit `e2f0820` unless the row says
+otherwise.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| sustained throughput per port | at least 544 Gb/s | 544.0 Gb/s | bench `+test=workload` |
+| acknowledgment or replay after a flit's last word | at most 6 cycles | 5 (edge 5), every flit | bench assertion, all runs |
+| egress bus port to port | exactly 2 cycles | 2, every word | bench assertion, all runs |
+| setup at SS, 0.63 V, 100 C, 5% OCV, tile | slack at least 0 | +88 ps after placement (ideal clocks) | tile-place-3 |
+| setup at SS, top | slack at least 0 | open | |
+| hold at SS and FF | slack at least 0 | open (needs the clock tree) | |
+| tile outline | 1 : 2.5, long edges east and west, 52% | 54.27 x 135.54 um, 51.65% | tile-place-3 |
+| tile cells | planned 21,000 | 21,352 synthesized (`VC_COUNT` 6) | tile-place-3 |
+| top cells | planned 16,000 | open | |
+| SLVT share, each level | at most 35% of cells | 0% in the tile (LVT and RVT only) | tile-place-3 |
+| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile pins and grid on M1 to M6 | floorplan check |
+| static IR drop at 1.2 x power virus | at most 3% per rail | open | |
+| timing, scan, DRC, LVS sign-off | SIGNOFF PASS at both levels | open | |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; constants in `llr_pkg.sv` |
+| `tb/` | the self-checking top-level testbench (twelve runs) |
+| `model/` | Python reference model, Murphi protocol models |
+| `constraints/` | SDC for each level and mode (`func`, `shift`) |
+| `flow/` | ORFS configuration and Tcl hooks for each level, shared scan scripts |
+| `scripts/` | the project's own checks (floorplan and scan targets) |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `designs/` | design descriptions for sign-off |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | the run table, run records and pictures |
+
+## Tools
+
+The project needs the installed `signoff` command (the sign-off; only SIGNOFF PASS is signed
+off), OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`), Yosys with `read_slang`,
+OpenROAD, Verilator, Icarus Verilog, Python 3.11, and for `make model` the Debian package
+`rumur`.
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command, run by `.ci/run`: reference-model tests, sign-off `lock,design,bench` and mutants at both levels, the tile through global placement, the floorplan check and the early sign-off run of each level |
+| `make model` | the Python model's tests and both Murphi models (outside CI) |
+| `make tile-place`, `make top-place` | a level through global placement |
+| `make tile`, `make top` | a level to GDS |
+| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off runs |
+
+Builds go to `build/`.
