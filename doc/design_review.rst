@@ -154,3 +154,27 @@ the same way and add rows here.
        mark, and it realigns whenever the mark appears inside an open flit.
      - ``+test=framing``, ``+test=reset_core`` and the Murphi model ``pipeline`` (early start
        word)
+   * - 17
+     - Found by the link model. A replay request for ``E`` still waits in the transmit block when
+       flit ``E`` is accepted. The next reverse flit carries both the acknowledgment of ``E`` and
+       the request, so the sender frees ``E`` and is then asked to resend it.
+     - medium
+     - The transmit block acts on a request only if its sequence number lies between the flit
+       after the last acknowledgment and the next flit not yet sent (*Interface*, "Partner's
+       fields").
+     - the Murphi model ``link``, and the bench partner's transmit model in ``+test=replay_loss``
+   * - 18
+     - Found by the link model. A VC's last credits are exported and the one reverse flit that
+       carries the new total is lost. The sender holds no credit and the receiver has nothing more
+       to export, so the VC stops.
+     - high
+     - The transmit block sends every VC's credit total again in turn, changed or not.
+     - the Murphi model ``link`` and ``+test=credits``
+   * - 19
+     - Found by the link model. Two flits vanish at the end of a burst across a reset, so the
+       receiver stays in normal state with no timer running and the sender waits for ever.
+     - medium
+     - The transmitter keeps an acknowledgment timer and replays from its oldest unacknowledged
+       flit. The start bit comes from the FEC block's own alignment, so outside a reset a whole
+       flit cannot vanish.
+     - the Murphi model ``link`` and ``+test=replay_loss``
