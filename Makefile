@@ -2,6 +2,7 @@ SHELL := /bin/bash
 ROOT := $(CURDIR)
 FLOW_WORK := $(ROOT)/build/flow
 TILE_RESULTS := $(FLOW_WORK)/results/asap7/llr_tile/base
+TILE_CORNERS := slow typ fast
 TOP_RESULTS := $(FLOW_WORK)/results/asap7/llr_top/base
 THREADS ?= 8
 
@@ -16,7 +17,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/llr_top/config.mk
 SIGNOFF = signoff run
 
 .PHONY: all ci model model-python bench mutants early floorplan-check \
-        tile-synth tile-place tile top-synth top-place top handoff signoff clean
+        tile-synth tile-place tile tile-views top-synth top-place top handoff signoff clean
 
 all: tile top
 
@@ -47,7 +48,16 @@ tile-place: tile-synth
 
 tile:
 	$(TILE_FLOW) finish
-	$(TILE_FLOW) generate_abstract
+	$(MAKE) --no-print-directory tile-views
+
+# LEF abstract and a Liberty view for each corner, from the final database
+tile-views:
+	rm -f $(TILE_RESULTS)/llr_tile.lef $(TILE_RESULTS)/llr_tile_*.lib
+	for corner in $(TILE_CORNERS); do \
+	  $(TILE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/llr_tile/views.tcl VIEW_CORNER=$$corner \
+	    RUN_LOG_NAME_STEM=views_$$corner && test -s $(TILE_RESULTS)/llr_tile_$$corner.lib || exit 1; \
+	done
+	test -s $(TILE_RESULTS)/llr_tile.lef
 
 # top
 

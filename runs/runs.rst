@@ -76,3 +76,36 @@ the last column.
      - 21,352
      - 3,162
      - ``2026-12-24_tile_placement.rst``
+   * - tile-cts-2
+     - tile
+     - clock tree (stopped)
+     - --
+     - --
+     - 4,084 endpoints
+     - --
+     - not run
+     - 21,352
+     - 3,162
+     - ``2026-12-24_tile_first_pass.rst``
+   * - tile-close-1
+     - tile
+     - GDS, sign-off
+     - +31.3
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 21,352
+     - 3,162
+     - ``2026-12-24_tile_first_pass.rst``
+   * - tile-close-2
+     - tile
+     - GDS, sign-off
+     - +42.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 21,352
+     - 3,162
+     - ``2026-12-24_tile_first_pass.rst``

@@ -27,10 +27,12 @@ export SYNTH_ARGS = -noabc
 # DFFHQx4 added since it has no scan twin:
 #   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-# timing corners
+# timing corners and wire estimates
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(TILE_FLOW_DIR)/parasitics.tcl
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # floorplan, sized from the synthesized cells with their scan flops
 export TILE_UTILIZATION = 52
@@ -72,4 +74,6 @@ export MAX_ROUTING_LAYER = M6
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired 12 ps past zero at both corners: the routed tile gives back about 4 ps of
+# it, and flat timing across the top reads hold inside a tile a few ps worse than the tile alone.
+export HOLD_SLACK_MARGIN = 12

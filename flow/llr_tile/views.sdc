@@ -1,0 +1,7 @@
+# Clocks only. The top times the tile's ports with its own drivers, loads and derates, so the
+# views carry no driving cell (it would add the port buffer's delay to every arc, the clock's
+# too) and no derate, which the top would apply a second time. scan_en is left free, so the
+# views hold the scan paths beside the functional ones.
+create_clock -name core_clk -period 941.176 [get_ports core_clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set_propagated_clock [all_clocks]

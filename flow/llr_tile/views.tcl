@@ -1,0 +1,16 @@
+# One corner a session: with several corners loaded, every view gets the slow corner's
+# clock-to-output, which hides hold misses at the top.
+set corner $::env(VIEW_CORNER)
+set results $::env(RESULTS_DIR)
+
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $results/6_final.odb
+read_sdc [file join [file dirname [info script]] views.sdc]
+read_spef $results/6_final.spef
+
+write_timing_model -library_name llr_tile_$corner -cell_name llr_tile $results/llr_tile_$corner.lib
+if {$corner eq "typ"} {
+  write_abstract_lef -bloat_occupied_layers $results/llr_tile.lef
+}
