@@ -17,6 +17,10 @@ module llr_top_tb;
   localparam int RING_SETTLE = 12;
   localparam int TIMER_TOLERANCE = 2;
   localparam int REPLAY_BUFFER = 32;
+  localparam int MAX_UNACKNOWLEDGED = 2048;
+  localparam int REVERSE_INTERVAL = 4;
+  localparam int ACK_TIMEOUT = 2000;
+  localparam int ALIGN_STALE = 100;
   localparam int CREDIT_CEILING = PRIVATE_CREDITS * PORTS + POOL_CREDITS;
   localparam int MAX_ERRORS = 20;
   localparam real MIN_RESET_NS = 80.0;
@@ -218,18 +222,22 @@ module llr_top_tb;
     flit_t body;
   } sent_t;
 
+  // reverse flit of the port's own transmit block, as the partner receives it
   typedef struct packed {
     int due;
-    logic [3:0] vc;
-    logic [11:0] value;
-  } notice_t;
+    logic [11:0] ack;
+    logic replay;
+    logic [11:0] replay_seq;
+    logic [3:0] credit_vc;
+    logic [7:0] credit_total;
+  } reverse_t;
 
   typedef enum int {
     INJECT_CRC, INJECT_HEADER_VC, INJECT_HEADER_SEQ, INJECT_HEADER_ACK, INJECT_HEADER_ANY,
     INJECT_UNCORRECTABLE, INJECT_EARLY, INJECT_LOSE,
     INJECT_STRAY, INJECT_DUPLICATE, INJECT_CONTROL, INJECT_CONTROL_BAD, INJECT_VC_RANGE,
     INJECT_NO_CREDIT, INJECT_AHEAD_EDGE, INJECT_BEHIND_EDGE, INJECT_RESERVED,
-    INJECT_DROP_REPLAY, INJECT_CORRUPT_REPLAY, INJECT_SLOW_REPLAY
+    INJECT_DROP_REPLAY, INJECT_CORRUPT_REPLAY, INJECT_ALIGN_REPLAY
   } inject_kind_t;
 
   typedef struct packed {
@@ -249,9 +257,8 @@ module llr_top_tb;
   bit partner_skip [PORTS];
   bit partner_ready [PORTS];
   bit framing_end [PORTS];
-  int credit_delay [PORTS];
-  int ack_delay [PORTS];
-  int replay_delay [PORTS];
+  int reverse_delay [PORTS];
+  int ack_timeout [PORTS];
 
   sent_t replay_buffer [PORTS][$];
   sent_t sent_log [PORTS][$];
@@ -259,14 +266,39 @@ module llr_top_tb;
   logic [11:0] next_seq [PORTS];
   int avail [PORTS][16];
   int vc_pointer [PORTS];
-  notice_t ack_notices [PORTS][$];
-  notice_t replay_notices [PORTS][$];
-  notice_t credit_notices [PORTS][$];
   injection_t injections [PORTS][$];
   int drop_replays [PORTS];
-  int slow_replay [PORTS];
+  bit align_armed [PORTS];
+  int align_offset [PORTS];
   bit corrupt_replay [PORTS];
   int transmissions [PORTS];
+  int echo_after [PORTS];
+  int echo_distance [PORTS];
+  bit echo_due [PORTS];
+  logic [11:0] vanish_seq [PORTS];
+  int vanish_count [PORTS];
+
+  // partner's view of the reverse flits
+  logic [11:0] partner_acked [PORTS];
+  logic [7:0] partner_total [PORTS][16];
+  int ack_progress [PORTS];
+  int ack_timeouts [PORTS];
+  int stale_requests [PORTS];
+  int coincidences [PORTS];
+  bit deferred_valid [PORTS];
+  int deferred_due [PORTS];
+  logic [11:0] deferred_seq [PORTS];
+
+  // own transmit block
+  reverse_t reverse_link [PORTS][$];
+  logic [11:0] reverse_ack [PORTS];
+  bit reverse_replay [PORTS];
+  logic [11:0] reverse_replay_seq [PORTS];
+  logic [7:0] reverse_total [PORTS][16];
+  logic [7:0] reverse_sent_total [PORTS][16];
+  int reverse_turn [PORTS];
+  int lose_total_vc [PORTS];
+  int lost_totals [PORTS];
 
   flit_t tx_flit [PORTS];
   logic [3:0] tx_uncorrectable [PORTS];
@@ -408,6 +440,9 @@ module llr_top_tb;
       export_count[port][vc] = 0;
       first_export[port][vc] = 0;
       second_export[port][vc] = 0;
+      partner_total[port][vc] = '0;
+      reverse_total[port][vc] = '0;
+      reverse_sent_total[port][vc] = '0;
     end
     for (int slot = 0; slot < DEPTH; slot++) begin
       xbar_expect_valid[port][slot] = 1'b0;
@@ -420,15 +455,23 @@ module llr_top_tb;
     end
     replay_buffer[port].delete();
     sent_log[port].delete();
-    ack_notices[port].delete();
-    replay_notices[port].delete();
-    credit_notices[port].delete();
     resend_index[port] = 0;
     next_seq[port] = '0;
     vc_pointer[port] = 0;
     drop_replays[port] = 0;
-    slow_replay[port] = 0;
+    align_armed[port] = 1'b0;
     corrupt_replay[port] = 1'b0;
+    echo_after[port] = -1;
+    echo_due[port] = 1'b0;
+    vanish_count[port] = 0;
+    partner_acked[port] = 12'hFFF;
+    ack_progress[port] = 0;
+    deferred_valid[port] = 1'b0;
+    reverse_link[port].delete();
+    reverse_ack[port] = 12'hFFF;
+    reverse_replay[port] = 1'b0;
+    reverse_turn[port] = 0;
+    lose_total_vc[port] = -1;
     transmissions[port] = 0;
     tx_length[port] = 0;
     tx_index[port] = 0;
@@ -602,7 +645,7 @@ module llr_top_tb;
   endfunction
 
   function automatic bit is_flag(input int kind);
-    return kind == INJECT_DROP_REPLAY || kind == INJECT_CORRUPT_REPLAY || kind == INJECT_SLOW_REPLAY;
+    return kind == INJECT_DROP_REPLAY || kind == INJECT_CORRUPT_REPLAY || kind == INJECT_ALIGN_REPLAY;
   endfunction
 
   function automatic int pick_vc(input int port);
@@ -637,6 +680,9 @@ module llr_top_tb;
       partner_budget[port]--;
     replay_buffer[port].push_back(entry);
     sent_log[port].push_back(entry);
+    if (replay_buffer[port].size() > MAX_UNACKNOWLEDGED)
+      fail($sformatf("port %0d: partner holds %0d flits unacknowledged, above %0d", port, replay_buffer[port].size(),
+                     MAX_UNACKNOWLEDGED));
     return entry;
   endfunction
 
@@ -659,9 +705,20 @@ module llr_top_tb;
       case (injection.kind)
         INJECT_DROP_REPLAY: drop_replays[port]++;
         INJECT_CORRUPT_REPLAY: corrupt_replay[port] = 1'b1;
-        INJECT_SLOW_REPLAY: slow_replay[port] = injection.argument;
+        INJECT_ALIGN_REPLAY: begin
+          align_armed[port] = 1'b1;
+          align_offset[port] = injection.argument;
+        end
         default: ;
       endcase
+    end
+
+    // a duplicate right behind the flit just sent
+    if (echo_due[port]) begin
+      echo_due[port] = 1'b0;
+      start_transmission(port, make_flit(1'b0, 4'(random_range(0, VC_COUNT - 1)),
+                         next_seq[port] - 12'(echo_distance[port]), random_flit()), 1'b0);
+      return;
     end
 
     // standalone flits, where one with a new sequence number waits for replays and credits
@@ -726,6 +783,15 @@ module llr_top_tb;
           lose = 1'b1;
         end else begin
           start_transmission(port, refresh(entry.body), 1'b0);
+          if (vanish_count[port] > 0 && entry.seq == vanish_seq[port]) begin
+            tx_start[port] = 4'b0000;
+            vanish_seq[port] = vanish_seq[port] + 1'b1;
+            vanish_count[port]--;
+          end
+          if (int'(entry.seq) == echo_after[port]) begin
+            echo_after[port] = -1;
+            echo_due[port] = 1'b1;
+          end
         end
       end
     end
@@ -751,46 +817,118 @@ module llr_top_tb;
     end
   endfunction
 
-  // reverse path to the partner
-  function automatic void partner_notices(input int port, input int now);
-    notice_t notice;
-    int found;
-    while (credit_notices[port].size() > 0 && credit_notices[port][0].due <= now) begin
-      notice = credit_notices[port].pop_front();
-      avail[port][notice.vc] += int'(notice.value);
-      partner_ready[port] = 1'b1;
+  // own transmit block, one reverse flit every REVERSE_INTERVAL cycles with the VCs' credit totals in turn
+  function automatic void reverse_depart(input int port, input int now);
+    reverse_t flit;
+    bit lost;
+    if (now % REVERSE_INTERVAL != port % REVERSE_INTERVAL)
+      return;
+    flit.due = now + reverse_delay[port];
+    flit.ack = reverse_ack[port];
+    flit.replay = reverse_replay[port];
+    flit.replay_seq = reverse_replay_seq[port];
+    flit.credit_vc = 4'(reverse_turn[port]);
+    flit.credit_total = reverse_total[port][reverse_turn[port]];
+    reverse_replay[port] = 1'b0;
+    reverse_turn[port] = (reverse_turn[port] + 1) % VC_COUNT;
+
+    // losses on the reverse link
+    lost = 1'b0;
+    if (flit.replay && drop_replays[port] > 0) begin
+      drop_replays[port]--;
+      lost = 1'b1;
     end
-    while (ack_notices[port].size() > 0 && ack_notices[port][0].due <= now) begin
-      notice = ack_notices[port].pop_front();
-      while (replay_buffer[port].size() > 0 && seq_diff(notice.value, replay_buffer[port][0].seq) < 2048) begin
-        void'(replay_buffer[port].pop_front());
-        if (resend_index[port] > 0)
-          resend_index[port]--;
-      end
+    if (int'(flit.credit_vc) == lose_total_vc[port] &&
+        flit.credit_total != reverse_sent_total[port][flit.credit_vc]) begin
+      lost_totals[port]++;
+      lost = 1'b1;
     end
-    while (replay_notices[port].size() > 0 && replay_notices[port][0].due <= now) begin
-      notice = replay_notices[port].pop_front();
-      if (drop_replays[port] > 0) begin
-        drop_replays[port]--;
-        continue;
-      end
-      found = -1;
-      foreach (replay_buffer[port][index])
-        if (found < 0 && replay_buffer[port][index].seq == notice.value)
-          found = index;
-      if (found >= 0)
-        resend_index[port] = found;
-      else if (notice.value == next_seq[port])
-        resend_index[port] = replay_buffer[port].size();
-    end
+    reverse_sent_total[port][flit.credit_vc] = flit.credit_total;
+    if (!lost)
+      reverse_link[port].push_back(flit);
   endfunction
 
-  function automatic int notice_due(input notice_t queue [$], input int now, input int delay);
-    int due;
-    due = now + delay;
-    if (queue.size() > 0 && queue[queue.size() - 1].due > due)
-      due = queue[queue.size() - 1].due;
-    return due;
+  // partner's transmit block
+  function automatic void partner_ack(input int port, input int now, input logic [11:0] ack);
+    int advance;
+    advance = seq_diff(ack, partner_acked[port]);
+    if (advance < 1 || advance > MAX_UNACKNOWLEDGED)
+      return;
+    if (advance > replay_buffer[port].size())
+      fail($sformatf("port %0d: acknowledgment %0d is beyond the flits sent", port, ack));
+    for (int index = 0; index < advance && replay_buffer[port].size() > 0; index++) begin
+      void'(replay_buffer[port].pop_front());
+      if (resend_index[port] > 0)
+        resend_index[port]--;
+    end
+    partner_acked[port] = ack;
+    ack_progress[port] = now;
+  endfunction
+
+  // The acceptance falls after the timer's request and no later than the reverse flit that carries it.
+  function automatic int stale_offset(input int port, input int expiry);
+    int offset;
+    offset = (port % REVERSE_INTERVAL - expiry % REVERSE_INTERVAL + REVERSE_INTERVAL) % REVERSE_INTERVAL;
+    return offset == 0 ? 1 : offset;
+  endfunction
+
+  // a request outside the flit after the last acknowledgment to the next new flit is stale
+  function automatic void partner_replay(input int port, input logic [11:0] seq);
+    logic [11:0] first;
+    first = partner_acked[port] + 1'b1;
+    if (seq_diff(seq, first) > seq_diff(next_seq[port], first)) begin
+      stale_requests[port]++;
+      return;
+    end
+    resend_index[port] = seq_diff(seq, first);
+    if (resend_index[port] < replay_buffer[port].size() && replay_buffer[port][resend_index[port]].seq != seq)
+      fail($sformatf("port %0d: partner's replay buffer holds %0d where %0d was asked for", port,
+                     replay_buffer[port][resend_index[port]].seq, seq));
+  endfunction
+
+  function automatic void partner_receive(input int port, input int now);
+    reverse_t flit;
+    int difference;
+    int expiry;
+    while (reverse_link[port].size() > 0 && reverse_link[port][0].due <= now) begin
+      flit = reverse_link[port].pop_front();
+      partner_ack(port, now, flit.ack);
+
+      // An aligned replay starts so that its acceptance falls in the cycle of the next timer expiry.
+      if (flit.replay) begin
+        if (align_armed[port]) begin
+          expiry = last_replay[port] + timeout[port];
+          align_armed[port] = 1'b0;
+          deferred_valid[port] = 1'b1;
+          deferred_seq[port] = flit.replay_seq;
+          deferred_due[port] = expiry - 3 - TX_LATENCY +
+                               (align_offset[port] == ALIGN_STALE ? stale_offset(port, expiry) : align_offset[port]);
+        end else begin
+          partner_replay(port, flit.replay_seq);
+        end
+      end
+
+      difference = int'(8'(flit.credit_total - partner_total[port][flit.credit_vc]));
+      if (difference >= 1 && difference <= 127) begin
+        avail[port][flit.credit_vc] += difference;
+        partner_total[port][flit.credit_vc] = flit.credit_total;
+        partner_ready[port] = 1'b1;
+      end
+    end
+
+    if (deferred_valid[port] && deferred_due[port] <= now) begin
+      deferred_valid[port] = 1'b0;
+      partner_replay(port, deferred_seq[port]);
+    end
+
+    // acknowledgment timer
+    if (replay_buffer[port].size() == 0) begin
+      ack_progress[port] = now;
+    end else if (now - ack_progress[port] >= ack_timeout[port]) begin
+      ack_timeouts[port]++;
+      ack_progress[port] = now;
+      resend_index[port] = 0;
+    end
   endfunction
 
   // checks of every output in one cycle
@@ -848,7 +986,15 @@ module llr_top_tb;
       fail($sformatf("port %0d: tx_ack_seq %0d, expected %0d", port, tx_ack_seq[port], history_ack[port][tx_history]));
     ack_expect[port][slot] = 1'b0;
     if (tx_ack_valid[port])
-      ack_notices[port].push_back('{notice_due(ack_notices[port], now, ack_delay[port]), 4'd0, tx_ack_seq[port]});
+      reverse_ack[port] = tx_ack_seq[port];
+
+    // timer expiry in the cycle of the acceptance that ends replay wait
+    if (tx_ack_valid[port] && history_wait[port][(now - TX_LATENCY - 1) % DEPTH] &&
+        now - last_replay[port] == timeout[port]) begin
+      coincidences[port]++;
+      if (tx_replay_valid[port])
+        fail($sformatf("port %0d: replay request raised with the acceptance at the timer's expiry", port));
+    end
 
     // replay requests, from a flit or from the timer
     if (replay_expect[port][slot]) begin
@@ -876,9 +1022,8 @@ module llr_top_tb;
     if (tx_replay_valid[port]) begin
       last_replay[port] = now;
       count_replay[port]++;
-      replay_notices[port].push_back('{notice_due(replay_notices[port], now, replay_delay[port] + slow_replay[port]),
-                                       4'd0, tx_replay_seq[port]});
-      slow_replay[port] = 0;
+      reverse_replay[port] = 1'b1;
+      reverse_replay_seq[port] = tx_replay_seq[port];
     end
 
     // partner's fields
@@ -917,7 +1062,7 @@ module llr_top_tb;
       first_export[port][vc] = count;
     if (export_count[port][vc] == 2)
       second_export[port][vc] = count;
-    credit_notices[port].push_back('{notice_due(credit_notices[port], now, credit_delay[port]), 4'(vc), 12'(count)});
+    reverse_total[port][vc] = reverse_total[port][vc] + 8'(count);
     if (exported[port][vc] - returned[port][vc] > PRIVATE_CREDITS + loan_bound)
       fail($sformatf("port %0d VC %0d: %0d credits out, above %0d private and %0d loaned", port, vc,
                      exported[port][vc] - returned[port][vc], PRIVATE_CREDITS, loan_bound));
@@ -1170,7 +1315,8 @@ module llr_top_tb;
     for (int port = 0; port < PORTS; port++) begin
       check_port(port, now);
       buffer_observe(port, now);
-      partner_notices(port, now);
+      reverse_depart(port, now);
+      partner_receive(port, now);
       fec_drive(port, now);
       buffer_drive(port, now);
       egress_drive(port, now);
@@ -1450,13 +1596,6 @@ module llr_top_tb;
     core_rst_n = 1'b1;
   endtask
 
-  task automatic ring_reset(input real length_ns);
-    async_offset();
-    ring_rst_n = 1'b0;
-    #(length_ns);
-    ring_rst_n = 1'b1;
-  endtask
-
   // register checks
   task automatic check_counters(input int port, input bit per_vc);
     logic [31:0] seq_status;
@@ -1482,6 +1621,34 @@ module llr_top_tb;
         ring_check(port, REG_COMMITTED_BASE + 8'(vc), 32'(count_committed[port][vc]), $sformatf("COMMITTED[%0d]", vc));
         ring_check(port, REG_DROPPED_BASE + 8'(vc), 32'(count_dropped[port][vc]), $sformatf("DROPPED[%0d]", vc));
       end
+  endtask
+
+  // counters one event short of a carry into a chosen bit, or a random one when carry_bit is 0
+  task automatic preset_counters(input int port, input bit per_vc, input int carry_bit);
+    logic [31:0] value;
+    for (int addr = REG_CRC_ERRORS; addr <= REG_CONTROL_FLITS; addr++) begin
+      value = (32'd1 << random_range(1, 31)) - 32'd1;
+      ring_write(port, 8'(addr), value);
+      case (8'(addr))
+        REG_CRC_ERRORS: count_crc[port] = int'(value);
+        REG_SEQ_ERRORS: count_seq[port] = int'(value);
+        REG_DUPLICATES: count_duplicate[port] = int'(value);
+        REG_FRAMING_ERRORS: count_framing[port] = int'(value);
+        REG_PORT_ERRORS: count_port[port] = int'(value);
+        REG_REPLAY_REQUESTS: count_replay[port] = int'(value);
+        default: count_control[port] = int'(value);
+      endcase
+    end
+    if (!per_vc)
+      return;
+    for (int vc = 0; vc < VC_COUNT; vc++) begin
+      value = (32'd1 << random_range(1, 31)) - 32'd1;
+      ring_write(port, REG_COMMITTED_BASE + 8'(vc), value);
+      count_committed[port][vc] = int'(value);
+      value = (32'd1 << (carry_bit > 0 ? carry_bit : random_range(1, 31))) - 32'd1;
+      ring_write(port, REG_DROPPED_BASE + 8'(vc), value);
+      count_dropped[port][vc] = int'(value);
+    end
   endtask
 
   task automatic check_credit_registers(input int port);
@@ -1588,9 +1755,12 @@ module llr_top_tb;
       partner_phase[port] = 0;
       partner_skip[port] = 1'b0;
       framing_end[port] = 1'b0;
-      credit_delay[port] = random_range(4, 24);
-      ack_delay[port] = random_range(2, 12);
-      replay_delay[port] = random_range(2, 12);
+      reverse_delay[port] = random_range(2, 12);
+      ack_timeout[port] = ACK_TIMEOUT;
+      ack_timeouts[port] = 0;
+      stale_requests[port] = 0;
+      coincidences[port] = 0;
+      lost_totals[port] = 0;
       buffer_stall[port] = '0;
       buffer_delay_low[port] = 2;
       buffer_delay_high[port] = 24;
@@ -1656,7 +1826,7 @@ module llr_top_tb;
         fail($sformatf("port %0d: %.3f Gb/s, below the line rate of 544", port, port_gbps(port)));
     end
     for (int port = 0; port < PORTS; port++)
-      check_counters(port, port == 0 || port == PORTS - 1);
+      check_counters(port, 1'b1);
     check_credit_registers(0);
     check_conservation();
     $display("FIGURE port_gbps %.3f", lowest_gbps());
@@ -1684,7 +1854,10 @@ module llr_top_tb;
     int kind;
     int port;
     wait_credits();
-    traffic('1, (1 << VC_COUNT) - 1, 0, 20);
+    traffic(8'hDE, (1 << VC_COUNT) - 1, 0, 20);
+    preset_counters(0, 1'b1, 28);
+    preset_counters(5, 1'b0, 0);
+    traffic(8'h21, (1 << VC_COUNT) - 1, 0, 20);
     while (1) begin
       bit done;
       done = 1'b1;
@@ -1738,6 +1911,12 @@ module llr_top_tb;
         end
       endcase
     end
+
+    // a drop on every VC, across the carry of the preset DROPPED counters
+    for (int vc = 0; vc < VC_COUNT; vc++)
+      inject(0, INJECT_BEHIND_EDGE, vc);
+    for (int waited = 0; waited < 2000 && injections[0].size() > 0; waited += 8)
+      wait_cycles(8);
     drain();
     for (int other = 0; other < PORTS; other++)
       check_counters(other, other < 2);
@@ -1747,25 +1926,13 @@ module llr_top_tb;
   // lost replay requests and corrupted replays, recovered by the replay timer
   task automatic test_replay_loss();
     int short_timeout;
+    int requests [PORTS];
     wait_credits();
     short_timeout = 96;
     for (int port = 0; port < 6; port++)
       set_timeout(port, short_timeout);
     traffic('1, (1 << VC_COUNT) - 1, 0, 0);
     wait_cycles(200);
-
-    // idle sender, one and then two requests lost
-    partner_new[0] = 1'b0;
-    wait_quiet(0);
-    for (int lost = 1; lost <= 2; lost++) begin
-      for (int count = 0; count < lost; count++)
-        inject(0, INJECT_DROP_REPLAY);
-      inject(0, INJECT_CRC);
-      partner_budget[0] = 1;
-      partner_new[0] = 1'b1;
-      wait_commits(0, 1);
-      wait_quiet(0);
-    end
 
     // full replay buffer, request lost
     inject(1, INJECT_DROP_REPLAY);
@@ -1788,28 +1955,140 @@ module llr_top_tb;
     inject(7, INJECT_CORRUPT_REPLAY);
     inject(7, INJECT_HEADER_ACK);
 
-    // replayed flit accepted around the timer expiry
-    partner_new[3] = 1'b0;
-    wait_quiet(3);
-    for (int delay = short_timeout - replay_delay[3] - 14; delay <= short_timeout - replay_delay[3] - 4; delay++) begin
-      inject(3, INJECT_SLOW_REPLAY, delay);
-      inject(3, INJECT_CRC);
-      partner_budget[3] = 1;
-      partner_new[3] = 1'b1;
-      wait_commits(3, 1);
-      wait_quiet(3);
-    end
+    fork
+      test_replay_idle(0);
+      test_replay_aligned(3);
+    join
     partner_budget[3] = -1;
     partner_budget[0] = -1;
-    wait_cycles(1500);
+    wait_cycles(1000);
+    drain();
+    if (coincidences[3] == 0)
+      fail("port 3: no acceptance fell in the cycle of a timer expiry");
+    for (int port = 0; port < PORTS; port++)
+      $display("port %0d: %0d stale replay requests ignored, %0d acknowledgment time-outs", port,
+               stale_requests[port], ack_timeouts[port]);
+
+    // A timer period with bit 14 set runs out on every idle port. The partner has nothing to
+    // resend for the request of a corrupted control flit, so the wait ends only on the next new flit.
+    for (int port = 0; port < PORTS; port++) begin
+      set_timeout(port, 16'h4000 + 16'(port * 5 + 3));
+      ring_check(port, REG_REPLAY_TIMEOUT, 32'h4000 + 32'(port * 5 + 3), "REPLAY_TIMEOUT", 32'hFFFF);
+      requests[port] = count_replay[port];
+      inject(port, INJECT_CONTROL_BAD);
+    end
+    for (int waited = 0; waited < 20000; waited += 64) begin
+      bit done;
+      done = 1'b1;
+      for (int port = 0; port < PORTS; port++)
+        if (count_replay[port] - requests[port] < 2)
+          done = 1'b0;
+      if (done)
+        break;
+      wait_cycles(64);
+    end
+    for (int port = 0; port < PORTS; port++)
+      if (count_replay[port] - requests[port] != 2)
+        fail($sformatf("port %0d: %0d replay requests with a timer period of %0d, expected 2", port,
+                       count_replay[port] - requests[port], timeout[port]));
     drain();
     for (int port = 0; port < PORTS; port++)
       check_counters(port, 1'b0);
   endtask
 
+  // idle sender: lost requests, a replay wait that only the timer ends, and flits that vanish
+  task automatic test_replay_idle(input int port);
+    int requests;
+    int timeouts;
+    partner_new[port] = 1'b0;
+    wait_quiet(port);
+    for (int lost = 1; lost <= 2; lost++) begin
+      for (int count = 0; count < lost; count++)
+        inject(port, INJECT_DROP_REPLAY);
+      inject(port, INJECT_CRC);
+      partner_budget[port] = 1;
+      partner_new[port] = 1'b1;
+      wait_commits(port, 1);
+      wait_quiet(port);
+    end
+
+    // The request of a corrupted control flit asks for a flit not yet sent. The next data flit is
+    // corrupted in replay wait and raises nothing, so only the timer's request brings it again.
+    requests = count_replay[port];
+    inject(port, INJECT_CONTROL_BAD);
+    wait_cycles(48);
+    inject(port, INJECT_CRC);
+    partner_budget[port] = 1;
+    partner_new[port] = 1'b1;
+    wait_commits(port, 1);
+    if (count_replay[port] - requests != 2)
+      fail($sformatf("port %0d: %0d replay requests for a corrupted control and data flit, expected 2", port,
+                     count_replay[port] - requests));
+    wait_quiet(port);
+
+    // one and then two flits lost with their start words at the end of a burst
+    ack_timeout[port] = 300;
+    for (int count = 1; count <= 2; count++) begin
+      timeouts = ack_timeouts[port];
+      vanish_seq[port] = next_seq[port] + 12'(4 - count);
+      vanish_count[port] = count;
+      partner_budget[port] = 4;
+      partner_new[port] = 1'b1;
+      wait_commits(port, 4);
+      wait_quiet(port);
+      if (ack_timeouts[port] == timeouts)
+        fail($sformatf("port %0d: %0d flits lost at the end of a burst came back without an acknowledgment time-out",
+                       port, count));
+    end
+    ack_timeout[port] = ACK_TIMEOUT;
+  endtask
+
+  // replayed flit accepted around the timer expiry and in its cycle
+  task automatic test_replay_aligned(input int port);
+    int stale;
+    partner_new[port] = 1'b0;
+    wait_quiet(port);
+    for (int offset = -3; offset <= 3; offset++)
+      replay_aligned(port, offset);
+
+    // a timer request that waits for a reverse flit while its flit is accepted
+    stale = stale_requests[port];
+    for (int attempt = 0; attempt < 4 && stale_requests[port] == stale; attempt++)
+      replay_aligned(port, ALIGN_STALE);
+    if (stale_requests[port] == stale)
+      fail($sformatf("port %0d: no stale replay request reached the partner", port));
+  endtask
+
+  task automatic replay_aligned(input int port, input int offset);
+    inject(port, INJECT_ALIGN_REPLAY, offset);
+    inject(port, INJECT_CRC);
+    partner_budget[port] = 1;
+    partner_new[port] = 1'b1;
+    wait_commits(port, 1);
+    wait_quiet(port);
+  endtask
+
   // header corruption, control flits and the sequence window edges
   task automatic test_header();
+    bit done;
     wait_credits();
+
+    // flit 1 followed at once by a duplicate of flit 0 or of flit 1
+    for (int port = 0; port < PORTS; port++) begin
+      echo_after[port] = 1;
+      echo_distance[port] = port % 2 == 0 ? 2 : 1;
+    end
+    traffic(8'hFD, (1 << VC_COUNT) - 1, 0, 0);
+    preset_counters(1, 1'b1, 0);
+    traffic(8'h02, (1 << VC_COUNT) - 1, 0, 0);
+    do begin
+      wait_cycles(8);
+      done = 1'b1;
+      for (int port = 0; port < PORTS; port++)
+        if (echo_after[port] >= 0 || echo_due[port])
+          done = 1'b0;
+    end while (!done);
+
     traffic('1, (1 << VC_COUNT) - 1, 100, 100);
     for (int round = 0; round < 3; round++) begin
       for (int port = 0; port < PORTS; port++) begin
@@ -1847,6 +2126,8 @@ module llr_top_tb;
 
   // credits and pool lending at their limits
   task automatic test_credits();
+    int held_before [PORTS][VC_COUNT];
+    int returns_before [PORTS][VC_COUNT];
     logic [31:0] value;
     int total;
     int first_count;
@@ -1865,9 +2146,12 @@ module llr_top_tb;
     for (int vc = 0; vc < VC_COUNT; vc++)
       ring_check(RING_TOP_UNIT, REG_POOL_FREE_BASE + 8'(vc), 32'(POOL_CREDITS), $sformatf("POOL_FREE[%0d]", vc));
 
-    // every port on VC 0 with the central buffer holding every credit
-    for (int port = 0; port < PORTS; port++)
+    // Every port is on VC 0 with the central buffer holding every credit. Each reverse flit with a new
+    // VC 0 total is lost, so the partner learns of its last credits only from a repeated total.
+    for (int port = 0; port < PORTS; port++) begin
       buffer_stall[port] = 16'h0001;
+      lose_total_vc[port] = 0;
+    end
     traffic('1, 1, 0, 0);
     wait_cycles(1500);
     total = 0;
@@ -1875,6 +2159,9 @@ module llr_top_tb;
       total += exported[port][0];
       if (held[port][0] != 0)
         fail($sformatf("port %0d: %0d credits left on VC 0 with the central buffer full", port, held[port][0]));
+      if (lost_totals[port] == 0)
+        fail($sformatf("port %0d: no reverse flit with a new credit total was lost", port));
+      lose_total_vc[port] = -1;
     end
     if (total != CREDIT_CEILING)
       fail($sformatf("VC 0: %0d credits exported with the pool drained, expected %0d", total, CREDIT_CEILING));
@@ -1930,6 +2217,55 @@ module llr_top_tb;
     ring_write(5, REG_LOAN_THRESHOLD, 32'(LOAN_THRESHOLD_RESET));
     ring_write(6, REG_LOAN_THRESHOLD, 32'(LOAN_THRESHOLD_RESET));
 
+    // loans on each VC in turn, with the central buffer holding that VC and another VC flowing
+    test_loan_rounds();
+
+    // Every port asks for loans on every VC at once, and the limit is lowered while they are held.
+    // A threshold above any total keeps a request waiting whenever a return repays a loan.
+    set_loan_limit(0);
+    for (int port = 0; port < PORTS; port++)
+      for (int vc = 0; vc < VC_COUNT; vc++)
+        held_before[port][vc] = held[port][vc] > PRIVATE_CREDITS + 4 ? held[port][vc] : PRIVATE_CREDITS + 4;
+    for (int port = 0; port < PORTS; port++)
+      ring_write(port, REG_LOAN_THRESHOLD, 32'd200);
+    set_loan_limit(4);
+    wait_cycles(200);
+    check_loans(held_before);
+    set_loan_limit(1);
+    for (int port = 0; port < PORTS; port++)
+      for (int vc = 0; vc < VC_COUNT; vc++) begin
+        returns_before[port][vc] = returned[port][vc];
+        held_before[port][vc] = PRIVATE_CREDITS + 1;
+      end
+    traffic('1, (1 << VC_COUNT) - 1, 700, 0);
+    for (int waited = 0; waited < 8000; waited += 64) begin
+      bit done;
+      done = 1'b1;
+      for (int port = 0; port < PORTS; port++)
+        for (int vc = 0; vc < VC_COUNT; vc++)
+          if (returned[port][vc] - returns_before[port][vc] < 6)
+            done = 1'b0;
+      if (done)
+        break;
+      wait_cycles(64);
+    end
+    drain();
+    check_loans(held_before);
+    for (int port = 0; port < PORTS; port++)
+      ring_write(port, REG_LOAN_THRESHOLD, 32'(LOAN_THRESHOLD_RESET));
+    set_loan_limit(int'(LOAN_LIMIT_RESET));
+
+    // loans up to a threshold above the private allocation, at rest
+    for (int port = 0; port < PORTS; port++)
+      for (int vc = 0; vc < VC_COUNT; vc++)
+        held_before[port][vc] = held[port][vc] > PRIVATE_CREDITS + 4 ? held[port][vc] : PRIVATE_CREDITS + 4;
+    for (int port = 0; port < PORTS; port++)
+      ring_write(port, REG_LOAN_THRESHOLD, 32'(PRIVATE_CREDITS + 4));
+    wait_cycles(200);
+    check_loans(held_before);
+    for (int port = 0; port < PORTS; port++)
+      ring_write(port, REG_LOAN_THRESHOLD, 32'(LOAN_THRESHOLD_RESET));
+
     // mixed traffic with slow and fast returns
     for (int port = 0; port < PORTS; port++) begin
       buffer_delay_low[port] = port < 4 ? 1 : 40;
@@ -1941,6 +2277,73 @@ module llr_top_tb;
     check_conservation();
     for (int port = 0; port < PORTS; port++)
       check_counters(port, port == 0 || port == 4);
+  endtask
+
+  // credits held at rest against the pool's free count
+  task automatic check_loans(input int expected [PORTS][VC_COUNT]);
+    logic [31:0] free;
+    int lent;
+    for (int vc = 0; vc < VC_COUNT; vc++) begin
+      lent = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        if (held[port][vc] != expected[port][vc])
+          fail($sformatf("port %0d VC %0d: %0d credits held at rest, expected %0d", port, vc, held[port][vc],
+                         expected[port][vc]));
+        lent += expected[port][vc] - PRIVATE_CREDITS;
+      end
+      ring_read(RING_TOP_UNIT, REG_POOL_FREE_BASE + 8'(vc), free);
+      if (int'(free[7:0]) != POOL_CREDITS - lent)
+        fail($sformatf("VC %0d: POOL_FREE reads %0d with %0d credits lent, expected %0d", vc, free[7:0], lent,
+                       POOL_CREDITS - lent));
+    end
+  endtask
+
+  task automatic test_loan_rounds();
+    int lenders;
+    int loan_vc [PORTS];
+    int other_vc;
+    int waited;
+    bit done;
+    lenders = VC_COUNT < PORTS ? VC_COUNT : PORTS;
+    for (int round = 0; round < VC_COUNT; round++) begin
+      for (int port = 0; port < lenders; port++) begin
+        loan_vc[port] = (round + port) % VC_COUNT;
+        other_vc = (loan_vc[port] + VC_COUNT / 2) % VC_COUNT;
+        buffer_stall[port] = 16'(1 << loan_vc[port]);
+        buffer_delay_low[port] = 1;
+        buffer_delay_high[port] = 4;
+        traffic(1 << port, (1 << loan_vc[port]) | (1 << other_vc), 0, 0);
+      end
+
+      // every private and loaned credit of the stalled VC used
+      waited = 0;
+      do begin
+        wait_cycles(16);
+        waited += 16;
+        done = 1'b1;
+        for (int port = 0; port < lenders; port++)
+          if (held[port][loan_vc[port]] != 0 ||
+              exported[port][loan_vc[port]] - returned[port][loan_vc[port]] != PRIVATE_CREDITS + loan_bound)
+            done = 1'b0;
+      end while (!done && waited < 3000);
+      for (int port = 0; port < lenders; port++)
+        if (held[port][loan_vc[port]] != 0 ||
+            exported[port][loan_vc[port]] - returned[port][loan_vc[port]] != PRIVATE_CREDITS + loan_bound)
+          fail($sformatf("port %0d VC %0d: %0d credits out and %0d held with the central buffer full, expected %0d",
+                         port, loan_vc[port], exported[port][loan_vc[port]] - returned[port][loan_vc[port]],
+                         held[port][loan_vc[port]], PRIVATE_CREDITS + loan_bound));
+
+      // a flit without a credit on the stalled VC while the other VC commits
+      for (int port = 0; port < lenders; port++)
+        inject(port, INJECT_NO_CREDIT, loan_vc[port]);
+      wait_cycles(150);
+      ring_check(round % lenders, REG_CREDITS_BASE + 8'(loan_vc[round % lenders]), 32'd0,
+                 $sformatf("CREDITS[%0d] with every credit used", loan_vc[round % lenders]));
+      for (int port = 0; port < lenders; port++)
+        buffer_stall[port] = '0;
+      drain();
+    end
+    check_conservation();
   endtask
 
   // idle gaps on every interface, and the throughput figure's response to one idle cycle
@@ -2071,10 +2474,14 @@ module llr_top_tb;
     for (int port = 0; port < PORTS; port += PORTS - 1) begin
       ring_write(port, REG_CONTROL, 32'h0);
       ring_check(port, REG_CONTROL, 32'h0, "CONTROL", 32'h1);
-      ring_write(port, REG_REPLAY_TIMEOUT, 32'(16'h1234 + port));
-      ring_check(port, REG_REPLAY_TIMEOUT, 32'(16'h1234 + port), "REPLAY_TIMEOUT", 32'hFFFF);
-      ring_write(port, REG_LOAN_THRESHOLD, 32'(8'hA5 ^ port));
-      ring_check(port, REG_LOAN_THRESHOLD, 32'(8'hA5 ^ port), "LOAN_THRESHOLD", 32'hFF);
+      for (int polarity = 0; polarity < 2; polarity++) begin
+        logic [15:0] pattern;
+        pattern = (16'h1234 + 16'(port)) ^ {16{polarity == 1}};
+        ring_write(port, REG_REPLAY_TIMEOUT, 32'(pattern));
+        ring_check(port, REG_REPLAY_TIMEOUT, 32'(pattern), "REPLAY_TIMEOUT", 32'hFFFF);
+        ring_write(port, REG_LOAN_THRESHOLD, 32'(pattern[7:0] ^ 8'hA5));
+        ring_check(port, REG_LOAN_THRESHOLD, 32'(pattern[7:0] ^ 8'hA5), "LOAN_THRESHOLD", 32'hFF);
+      end
       ring_write(port, REG_CONTROL, 32'h1);
       ring_write(port, REG_REPLAY_TIMEOUT, 32'(REPLAY_TIMEOUT_RESET));
       ring_write(port, REG_LOAN_THRESHOLD, 32'(LOAN_THRESHOLD_RESET));
@@ -2281,7 +2688,16 @@ module llr_top_tb;
         ring_access(8'(unit), REG_LOAN_THRESHOLD, 1'b1, 32'(5 + round), status, value);
         begin
           wait_ring(lead);
-          ring_reset(MIN_RESET_NS + real'(random_range(20, 60)));
+          async_offset();
+          ring_rst_n = 1'b0;
+
+          // flits dropped while the ring reset is held
+          #(20.0);
+          inject(unit, INJECT_DUPLICATE, 0);
+          inject(unit, INJECT_CRC);
+          inject((unit + 1) % PORTS, INJECT_HEADER_SEQ);
+          #(MIN_RESET_NS + real'(random_range(0, 40)));
+          ring_rst_n = 1'b1;
           first_access(unit, 1'b0, 1'b1);
         end
         begin
@@ -2459,6 +2875,7 @@ module llr_top_tb;
     wait_ring(4 * RING_SETTLE);
     run_test();
     wait_cycles(16);
+    $display("run %s ends at core cycle %0d", test_name, cycle);
     if (error_count == 0)
       $display("BENCH PASS");
     else
