@@ -17,7 +17,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/llr_top/config.mk
 SIGNOFF = signoff run
 
 .PHONY: all ci model model-python bench mutants early floorplan-check \
-        tile-synth tile-place tile tile-views top-synth top-place top handoff signoff clean
+        tile-synth tile-place tile tile-views tile-views-placed top-synth top-place top handoff signoff clean
 
 all: tile top
 
@@ -59,6 +59,14 @@ tile-views:
 	done
 	test -s $(TILE_RESULTS)/llr_tile.lef
 
+# early views of the placed tile, so that the top can be synthesized in ci
+tile-views-placed:
+	for corner in $(TILE_CORNERS); do \
+	  $(TILE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/llr_tile/views.tcl VIEW_CORNER=$$corner VIEW_STAGE=3_place \
+	    RUN_LOG_NAME_STEM=views_placed_$$corner && test -s $(TILE_RESULTS)/llr_tile_$$corner.lib || exit 1; \
+	done
+	test -s $(TILE_RESULTS)/llr_tile.lef
+
 # top
 
 top-synth:
@@ -80,7 +88,9 @@ early:
 	$(SIGNOFF) signoff/llr_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb --out build/signoff/early_tile
 	$(SIGNOFF) signoff/llr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
-ci: model-python bench mutants tile-place floorplan-check early
+ci: model-python bench mutants tile-place floorplan-check
+	$(TILE_FLOW) place
+	$(MAKE) --no-print-directory tile-views-placed top-synth early
 
 # sign-off
 

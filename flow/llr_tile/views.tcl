@@ -6,9 +6,16 @@ set results $::env(RESULTS_DIR)
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
-read_db $results/6_final.odb
+# ci takes early views from the placed tile, without parasitics
+set stage 6_final
+if {[info exists ::env(VIEW_STAGE)]} {
+  set stage $::env(VIEW_STAGE)
+}
+read_db $results/$stage.odb
 read_sdc [file join [file dirname [info script]] views.sdc]
-read_spef $results/6_final.spef
+if {$stage eq "6_final"} {
+  read_spef $results/6_final.spef
+}
 
 write_timing_model -library_name llr_tile_$corner -cell_name llr_tile $results/llr_tile_$corner.lib
 if {$corner eq "typ"} {

@@ -1,0 +1,68 @@
+create_clock -name core_clk -period 941.176 [get_ports core_clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Scan shift is off in functional operation, and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# VC numbers are four bits wide, and with eight VCs each tile ties bit 3 of its credit VC low. The tile's timing
+# view has no arc for a tied output, so the constant is stated here.
+set_case_analysis 0 [get_pins {gen_tile[*].u_tile/tx_credit_vc[3]}]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# west edge, core_clk
+set_input_delay {*}$core_outside -max 375 [get_ports fec_*]
+set_input_delay {*}$core_outside -min 0 [get_ports fec_*]
+set_output_delay {*}$core_outside -max 375 [get_ports egr_out_*]
+set_output_delay {*}$core_outside -min 0 [get_ports egr_out_*]
+set_output_delay {*}$core_outside -max 425 [get_ports tx_*]
+set_output_delay {*}$core_outside -min 0 [get_ports tx_*]
+
+# east edge, core_clk
+set_output_delay {*}$core_outside -max 470 [get_ports xbar_*]
+set_output_delay {*}$core_outside -min 0 [get_ports xbar_*]
+set_input_delay {*}$core_outside -max 470 [get_ports egr_in_*]
+set_input_delay {*}$core_outside -min 0 [get_ports egr_in_*]
+set_input_delay {*}$core_outside -max 425 [get_ports cb_*]
+set_input_delay {*}$core_outside -min 0 [get_ports cb_*]
+
+# management ring, ring_clk
+set_input_delay {*}$ring_outside -max 1600 [get_ports ring_in_*]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring_outside -max 1600 [get_ports ring_out_*]
+set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
+
+# scan chains, chain 7 on ring_clk
+set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_chain_ends [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 375 $core_chains
+set_input_delay {*}$core_outside -min 0 $core_chains
+set_output_delay {*}$core_outside -max 375 $core_chain_ends
+set_output_delay {*}$core_outside -min 0 $core_chain_ends
+set_input_delay {*}$ring_outside -max 1600 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_outside -max 1600 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
+
+# asynchronous inputs
+# The resets are asynchronous at the top and enter through synchronizers, so each is bounded to one period of its own clock and has no hold check.
+set_max_delay 941.176 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# clock crossings
+# core_clk and ring_clk are asynchronous and meet only in handshakes behind synchronizers, so each crossing is bounded to one core_clk period and has no hold check.
+set_max_delay 941.176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 941.176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

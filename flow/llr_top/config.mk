@@ -1,0 +1,85 @@
+export TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+export COMMON_FLOW_DIR := $(PROJECT_ROOT)/flow/common
+
+export DESIGN_NAME = llr_top
+export DESIGN_NICKNAME = llr_top
+export PLATFORM = asap7
+export NUM_CORES = 4
+
+# tile abstract, from the tile's results beside the top's
+export TILE_VIEWS ?= $(WORK_HOME)/results/asap7/llr_tile/base
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/llr_tile.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/llr_tile_slow.lib
+
+# synthesis, with the tile as a black box
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/llr_pkg.sv \
+                       $(filter-out $(PROJECT_ROOT)/rtl/llr_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = llr_tile
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth_keep.tcl
+export SDC_FILE = $(TOP_FLOW_DIR)/flow.sdc
+export TOP_SDC_FILE = $(SDC_FILE)
+export TOP_FUNC_SDC = $(PROJECT_ROOT)/constraints/llr_top_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# The platform assigns DONT_USE_CELLS after this file is read. DFFHQx4 has no scan twin, so the list is forced here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/llr_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/llr_tile_fast.lib
+
+# floorplan
+# floorplan.tcl sizes the die from the tiles and the cell count at CORE_UTILIZATION, and replaces this first outline.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN = 0
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export TILE_CHANNEL_MIN = 4
+export WEST_CHANNEL_MAX = 10
+export SPINE_MIN = 4
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/pool_cluster.tcl
+export POOL_CLUSTER_DENSITY = 0.5
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# bumps
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
+export BUMP_PITCH = 50
+export BUMP_PAD = 20
+export BUMP_SOURCES = $(RESULTS_DIR)/llr_top_bumps.toml
+
+# scan
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk ring_clk
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+
+# placement
+# The placer's congestion estimate counts the tiles' area as overflow, so routability mode only inflates the spine.
+export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 0
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_detail_place.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

@@ -1,0 +1,189 @@
+global dbu tile_count spine_pins spine_width spine_x
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc round_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+source $::env(TOP_FLOW_DIR)/port_edges.tcl
+
+# tiles, ordered by the port that each serves
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "llr_tile"} {
+    continue
+  }
+  set net [[$inst findITerm fec_valid] getNet]
+  set port [[lindex [$net getBTerms] 0] getName]
+  if {![regexp {\[(\d+)\]$} $port -> index]} {
+    utl::error FLW 951 "tile [$inst getName] has fec_valid on $port, which names no port index"
+  }
+  dict set tiles $index $inst
+}
+set tile_count [dict size $tiles]
+set tile_master [[dict get $tiles 0] getMaster]
+set tile_width [expr {[$tile_master getWidth] / double($dbu)}]
+set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
+
+# A tile's tracks must fall on the top's, so its x is a multiple of every vertical pitch and of the site, and its y a
+# multiple of the M4 and M6 pitches.
+set x_grid 1.728
+set y_grid 0.192
+
+# column, tile 0 at the north
+set channel_min $::env(TILE_CHANNEL_MIN)
+set tile_pitch [round_up [expr {$tile_height + $channel_min}] $y_grid]
+set channel [expr {$tile_pitch - $tile_height}]
+set south_y [round_up $channel_min $y_grid]
+set die_height [round_up [expr {$south_y + ($tile_count - 1) * $tile_pitch + $tile_height + $channel_min}] $row_height]
+
+# cell area, with every flop at its scan twin's size and a buffer on every port
+set buffer [[ord::get_db] findMaster $::env(SCAN_BUFFER_CELL)]
+set buffer_area [expr {[$buffer getWidth] * [$buffer getHeight] / double($dbu * $dbu)}]
+set spine_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  incr cell_count
+  if {[regsub {^DFFHQNx} [$master getName] SDFHx scan_name]} {
+    set master [[ord::get_db] findMaster $scan_name]
+  }
+  set spine_area [expr {$spine_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set west_area 0.0
+set port_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  incr port_count
+  if {[port_side [$bterm getName]] eq "west"} {
+    set west_area [expr {$west_area + $buffer_area}]
+  } else {
+    set spine_area [expr {$spine_area + $buffer_area}]
+  }
+}
+
+# widths at the target density, with the rows' halo beside the tiles
+set density [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set halo $::env(MACRO_ROWS_HALO_X)
+set west_width [round_up [expr {$west_area / $density / $die_height + $halo}] $x_grid]
+if {$west_width > $::env(WEST_CHANNEL_MAX)} {
+  utl::error FLW 952 "the west channel needs $west_width um, over its limit of $::env(WEST_CHANNEL_MAX) um"
+}
+set spine_width [round_up [expr {$spine_area / $density / $die_height + $halo}] $site_width]
+set spine_width [expr {max($spine_width, $::env(SPINE_MIN))}]
+set die_width [round_up [expr {$west_width + $tile_width + $spine_width}] $site_width]
+set spine_width [expr {$die_width - $west_width - $tile_width}]
+utl::report "Top floorplan: $cell_count cells, $port_count ports, [format %.0f $spine_area] um2 in the spine and [format %.0f $west_area] um2 in the west channel"
+utl::report "Top floorplan: west channel [format %.3f $west_width] um, tile [format %.3f $tile_width] x [format %.3f $tile_height] um, channel [format %.3f $channel] um, spine [format %.3f $spine_width] um"
+utl::report "Top floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um"
+
+# The core stops a row short of the north and south edges, where no strap could reach an outer rail.
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# tile placement
+dict for {index inst} $tiles {
+  set y [expr {$south_y + ($tile_count - 1 - $index) * $tile_pitch}]
+  $inst setOrient R0
+  $inst setLocation [um $west_width] [um $y]
+  $inst setPlacementStatus FIRM
+}
+
+# Each port's pin faces the pin of the same name on its tile, on the same layer, so the port buffer sits on a straight
+# wire. Ports of the top alone take the pin of the tile that they serve: cb_ the pool return, the clocks, resets and
+# scan enable the middle tile's.
+proc tile_pin {name width} {
+  set base [regsub {\[\d+\]$} $name ""]
+  regexp {\[(\d+)\]$} $name -> bit
+  switch $base {
+    cb_valid { set base pool_ret_valid }
+    cb_vc { set base pool_ret_vc }
+  }
+  if {$base in {core_clk ring_clk core_rst_n ring_rst_n scan_en}} {
+    return [list [expr {$::tile_count / 2}] $base]
+  }
+  if {[string match scan_* $base]} {
+    return [list [expr {$base eq "scan_in" ? 0 : $::tile_count - 1}] "$base\[$bit\]"]
+  }
+  set per_port [expr {$width / $::tile_count}]
+  if {$per_port == 1} {
+    return [list $bit $base]
+  }
+  return [list [expr {$bit / $per_port}] "$base\[[expr {$bit % $per_port}]\]"]
+}
+
+set widths {}
+foreach bterm [$block getBTerms] {
+  set base [regsub {\[\d+\]$} [$bterm getName] ""]
+  dict incr widths $base
+}
+
+proc pin_box {inst pin_name} {
+  set mterm [[$inst getMaster] findMTerm $pin_name]
+  if {$mterm eq "NULL"} {
+    utl::error FLW 953 "llr_tile has no pin $pin_name"
+  }
+  set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  set origin [$inst getLocation]
+  set center_x [expr {([lindex $origin 0] + ([$shape xMin] + [$shape xMax]) / 2) / double($::dbu)}]
+  set center_y [expr {([lindex $origin 1] + ([$shape yMin] + [$shape yMax]) / 2) / double($::dbu)}]
+  return [list [[$shape getTechLayer] getName] $center_x $center_y]
+}
+
+# north and south pins of the spine's own logic spread over the spine
+set spine_x [expr {$west_width + $tile_width}]
+set spine_pins {north {} south {}}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match ring_* $name] || [string match scan_out* $name]} {
+    dict lappend spine_pins [port_side $name] $name
+  }
+}
+proc spine_slot {side name} {
+  set names [dict get $::spine_pins $side]
+  set step [expr {($::spine_width - 1.0) / [llength $names]}]
+  return [expr {$::spine_x + 0.5 + $step * ([lsearch -exact $names $name] + 0.5)}]
+}
+
+set pin_depth 0.25
+set placed 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name [$bterm getName]
+  set side [port_side $name]
+  set base [regsub {\[\d+\]$} $name ""]
+  if {$side in {north south} && ([string match ring_* $name] || [string match scan_out* $name])} {
+    set layer M5
+    set x [spine_slot $side $name]
+  } else {
+    lassign [tile_pin $name [dict get $widths $base]] index pin_name
+    lassign [pin_box [dict get $tiles $index] $pin_name] layer x y
+  }
+  set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
+  switch $side {
+    west { set x [expr {$pin_depth / 2}] }
+    east { set x [expr {$die_width - $pin_depth / 2}] }
+    north { set y [expr {$die_height - $pin_depth / 2}] }
+    south { set y [expr {$pin_depth / 2}] }
+  }
+  set size [expr {$side in {west east} ? [list $pin_depth $width] : [list $width $pin_depth]}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+  incr placed
+}
+utl::report "Top floorplan: $placed pins placed"

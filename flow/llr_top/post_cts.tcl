@@ -1,0 +1,8 @@
+# Port budgets follow the built tree, so the SDC is read again with the tree in place and the timing repair that
+# the flow skipped after the tree runs on those budgets.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,45 @@
+source $::env(COMMON_FLOW_DIR)/scan_stitch.tcl
+
+# the credit pool's flops are free again for legalization and sizing
+set block [ord::get_db_block]
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+utl::info FLW 957 "credit pool: $released state flops released"
+
+# buffer_ports skips ports whose net is constant under case analysis, so those get their buffer here
+set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
+set core [$block getCoreArea]
+set added 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $name in {core_clk ring_clk}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$added"]
+  set port_net [odb::dbNet_create $block "port_buffered_$added"]
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+utl::info FLW 958 "port buffers: $added added for ports that buffer_ports left out"
