@@ -9,33 +9,42 @@ crossbar's 576-bit egress bus through in exactly two cycles. The top `llr_top` h
 hardened `llr_tile` copies in one column and a spine with the crossbar retiming stage, a credit
 pool shared across the ports, the register-ring controller and the reset synchronizers.
 
-![placed tile](runs/images/llr_tile_placed_layout.png)
+![routed tile](runs/images/llr_tile_routed.png)
 
-The placed tile (run tile-place-3), west edge on the left: input register and CRC fold, then
-the data pipeline, with the crossbar output register and egress stage 1 along the east edge.
+The routed tile (run tile-close-2), 54.3 by 135.5 um, west edge on the left: horizontal
+wires in blue, vertical in red, M6 power straps in green.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, models, constraints and the flow through
-placement are in at both levels. Clock trees, routing, GDS and the whole sign-off runs are
-open. Figures below come from the runs named, on commit `e2f0820` unless the row says
-otherwise.
+The design is **not signed off**. The tile `llr_tile` gives **SIGNOFF PASS** (28 checks, both
+modes) on the routed database of run tile-close-2, made by the flow at commit `e7476be`; that
+database was routed from a placement made before two flow settings of that commit (the flow's
+bound on `scan_en` and the clock-wire estimate), and a rebuild from a clean checkout has not
+been run yet. The top `llr_top` is synthesized and its early sign-off run passes; its
+placement, clock tree, routing and whole sign-off run are open, as are the project's own
+scripts for the scan shift simulation, the four-state reset simulation, flat timing across both
+levels, the SLVT share and the worst-offset drop sweep. Figures come from the runs named,
+recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained throughput per port | at least 544 Gb/s | 544.0 Gb/s | bench `+test=workload` |
 | acknowledgment or replay after a flit's last word | at most 6 cycles | 5 (edge 5), every flit | bench assertion, all runs |
 | egress bus port to port | exactly 2 cycles | 2, every word | bench assertion, all runs |
-| setup at SS, 0.63 V, 100 C, 5% OCV, tile | slack at least 0 | +88 ps after placement (ideal clocks) | tile-place-3 |
-| setup at SS, top | slack at least 0 | open | |
-| hold at SS and FF | slack at least 0 | open (needs the clock tree) | |
-| tile outline | 1 : 2.5, long edges east and west, 52% | 54.27 x 135.54 um, 51.65% | tile-place-3 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, tile | slack at least 0 | +42.6 ps | tile-close-2, sign-off |
+| hold at SS and FF, tile | slack at least 0 | +9.3 ps (FF) | tile-close-2, sign-off |
+| setup and hold, top | slack at least 0 | open | |
+| tile outline | 1 : 2.5, long edges east and west, 52% | 54.27 x 135.54 um, 51.65% at the floorplan | tile-place-3 |
 | tile cells | planned 21,000 | 21,352 synthesized (`VC_COUNT` 6) | tile-place-3 |
-| top cells | planned 16,000 | open | |
-| SLVT share, each level | at most 35% of cells | 0% in the tile (LVT and RVT only) | tile-place-3 |
-| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile pins and grid on M1 to M6 | floorplan check |
-| static IR drop at 1.2 x power virus | at most 3% per rail | open | |
-| timing, scan, DRC, LVS sign-off | SIGNOFF PASS at both levels | open | |
+| top cells | planned 16,000 | about 10,300 mapped, own logic, before port buffers (estimate) | top RTL synthesis |
+| SLVT share, each level | at most 35% of cells | 0% in the tile (LVT and RVT only) | tile-close-2 |
+| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile M1 to M6 | tile-close-2, sign-off |
+| static IR drop, tile's share at the workload's power | at most 1.25% per rail | 0.62% VDD, 0.74% VSS, from the tile's M6 pins | tile-close-2, sign-off |
+| static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | open (sweep not written) | |
+| power, power-virus run | recorded | 25.13 mW a tile | tile-close-2, sign-off |
+| mutants | 26 of 30, 14 of 20 control | tile 28 and 18, top 29 and 15 | bench record |
+| coverage, lines and branches | 90% | tile 100% and 99.3%, top 100% and 98.9% | bench record |
+| sign-off at both levels | SIGNOFF PASS | tile PASS, top open | |
 
 ## Layout of the repository
 
