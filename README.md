@@ -36,7 +36,7 @@ recorded in `runs/`.
 | setup and hold, top | slack at least 0 | open | |
 | tile outline | 1 : 2.5, long edges east and west, 52% | 54.27 x 135.54 um, 51.65% at the floorplan | tile-place-3 |
 | tile cells | planned 21,000 | 21,352 synthesized (`VC_COUNT` 6) | tile-place-3 |
-| top cells | planned 16,000 | about 10,300 mapped, own logic, before port buffers (estimate) | top RTL synthesis |
+| top cells | planned 16,000 | 15,689 synthesized, own logic, before port buffers | CI top synthesis |
 | SLVT share, each level | at most 35% of cells | 0% in the tile (LVT and RVT only) | tile-close-2 |
 | routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile M1 to M6 | tile-close-2, sign-off |
 | static IR drop, tile's share at the workload's power | at most 1.25% per rail | 0.62% VDD, 0.74% VSS, from the tile's M6 pins | tile-close-2, sign-off |
