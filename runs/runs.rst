@@ -109,3 +109,14 @@ the last column.
      - 21,352
      - 3,162
      - ``2026-12-24_tile_first_pass.rst``
+   * - top-place-1
+     - top
+     - timing repair after placement
+     - -429.2
+     - -9,946
+     - not timed
+     - not read
+     - not run
+     - 15,689 own
+     - 67,023 placed, tiles included
+     - ``2026-12-24_top_placement.rst``
