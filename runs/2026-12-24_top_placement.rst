@@ -24,5 +24,40 @@ the retiming register of port 0, at the north end, 1,100 um away. The top's own 
 be stitched from the south end upward, or the chain must return to the north along the spine in
 short hops. An earlier placement also showed the credit pool's round-robin grant into the loan
 counters missing by about 150 ps over the long spine. Both are open, and the rest of the path
-list has not been read to the end. The placed density and congestion maps of the top are not
-drawn yet.
+list has not been read to the end.
+
+top-place-2
+-----------
+
+The next placement kept each reset pipeline as a module of its own (flat synthesis had merged
+all 27 into one register driving the whole column, -357 ps), held the credit pool's 651 state
+flip-flops in the middle of the spine through global placement (its grant loop had spread over
+the whole spine, -485 ps), and ran a setup repair before detailed placement. The tile's views
+were written one corner a session, with the arcs of its unbuilt clock tree stripped. Results at
+SS after detailed placement, with estimated parasitics and ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-place-2
+   * - worst setup, functional paths
+     - -42.9 ps (14 endpoints, TNS -271 ps), at ``u_credit_pool.gen_vc[2].room[5]``
+   * - worst setup with the scan hops
+     - -310 ps (seven hops, -1,462 ps together)
+   * - worst hold, FF
+     - +12.5 ps
+   * - placed instances, taps aside
+     - 37,145, of which 18,645 port buffers
+   * - die
+     - 65.826 by 1,151.550 um: west channel 3.5 um, tile column 55.7 um, spine 6.6 um,
+       channels between tiles 4.0 to 4.2 um
+   * - utilization
+     - spine 56.3%, west channel 38.4%, channels between tiles 17.6%
+
+The functional paths are inside the -47 ps goal. The scan hops remain: ``flow/common``'s
+stitching must start each top chain at the band nearest where it leaves tile 7. The measured top
+side of each tile port suggests wider tile budgets on ``egr_in_`` (535 ps), ``egr_out_``
+(430 ps) and ``tx_`` (480 ps), and 755 ps on ``pool_req_`` unless each tile's requests are
+registered toward the spine. None of these was changed yet. A picture of the middle of the
+column is ``images/llr_top_placed_middle.png``.

@@ -120,3 +120,14 @@ the last column.
      - 15,689 own
      - 67,023 placed, tiles included
      - ``2026-12-24_top_placement.rst``
+   * - top-place-2
+     - top
+     - detailed placement
+     - -42.9 (functional), -310 (scan hops)
+     - -271 (functional)
+     - +12.5 (FF)
+     - not read
+     - not run
+     - 15,805 own
+     - not read
+     - ``2026-12-24_top_placement.rst``

@@ -33,7 +33,7 @@ recorded in `runs/`.
 | egress bus port to port | exactly 2 cycles | 2, every word | bench assertion, all runs |
 | setup at SS, 0.63 V, 100 C, 5% OCV, tile | slack at least 0 | +42.6 ps | tile-close-2, sign-off |
 | hold at SS and FF, tile | slack at least 0 | +9.3 ps (FF) | tile-close-2, sign-off |
-| setup and hold, top | slack at least 0 | open | |
+| setup and hold, top | slack at least 0 | -42.9 ps functional, -310 ps on scan hops, after placement (open) | top-place-2 |
 | tile outline | 1 : 2.5, long edges east and west, 52% | 54.27 x 135.54 um, 51.65% at the floorplan | tile-place-3 |
 | tile cells | planned 21,000 | 21,352 synthesized (`VC_COUNT` 6) | tile-place-3 |
 | top cells | planned 16,000 | 15,689 synthesized, own logic, before port buffers | CI top synthesis |
