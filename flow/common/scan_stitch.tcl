@@ -88,8 +88,22 @@ foreach inst [$block getInsts] {
   dict lappend domains $clock [list $inst [expr {$x + $width / 2}] $y]
 }
 
+# A chain whose scan output is already driven by the chains of blocks below (a top level, where each
+# chain leaves the last tile of the column at the south) continues from there.
+proc from_blocks {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"] getNet]
+  set source [driver_of $net]
+  if {$source ne "" && [regexp {^BUF} [[[$source getInst] getMaster] getName]]} {
+    set source [driver_of [[[$source getInst] findITerm A] getNet]]
+  }
+  return [expr {$source ne "" && ![string match TIE* [[[$source getInst] getMaster] getName]]}]
+}
+
 # Each domain's flops are cut by x into as many stripes as the domain has chains, with equal
-# counts, and each stripe is stitched north to south in bands that alternate direction.
+# counts. A stripe whose chain starts at its scan input is stitched north to south in bands that
+# alternate direction. A stripe whose chain comes from the blocks at the south end is stitched as
+# a loop: up its west half and back down its east half, so that it starts and ends at the south.
 set top [[$block getCoreArea] yMax]
 set order {}
 foreach clock [lsort -unique $chain_clocks] {
@@ -102,13 +116,32 @@ foreach clock [lsort -unique $chain_clocks] {
   foreach chain $chains stripe [lsearch -all $chains *] {
     set first [expr {$stripe * $count / [llength $chains]}]
     set last [expr {($stripe + 1) * $count / [llength $chains] - 1}]
-    set keyed {}
-    foreach flop [lrange $flops $first $last] {
-      lassign $flop inst x y
-      set band [expr {($top - $y) / $band_height}]
-      lappend keyed [list $inst $band [expr {$band % 2 ? -$x : $x}]]
+    set stripe_flops [lrange $flops $first $last]
+    if {[from_blocks $chain]} {
+      set by_x [lsort -integer -index 1 $stripe_flops]
+      set half [expr {[llength $by_x] / 2}]
+      set up {}
+      foreach flop [lrange $by_x 0 [expr {$half - 1}]] {
+        lassign $flop inst x y
+        lappend up [list $inst [expr {($top - $y) / $band_height}] $x]
+      }
+      set down {}
+      foreach flop [lrange $by_x $half end] {
+        lassign $flop inst x y
+        lappend down [list $inst [expr {($top - $y) / $band_height}] $x]
+      }
+      set ordered [concat \
+        [lmap flop [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $up]] {lindex $flop 0}] \
+        [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $down]] {lindex $flop 0}]]
+    } else {
+      set keyed {}
+      foreach flop $stripe_flops {
+        lassign $flop inst x y
+        set band [expr {($top - $y) / $band_height}]
+        lappend keyed [list $inst $band [expr {$band % 2 ? -$x : $x}]]
+      }
+      set ordered [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $flop 0}]
     }
-    set ordered [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $flop 0}]
     if {[feeds_one_flop [lindex $ordered end]]} {
       for {set i [expr {[llength $ordered] - 2}]} {$i >= 0} {incr i -1} {
         if {![feeds_one_flop [lindex $ordered $i]]} {
