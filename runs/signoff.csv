@@ -1,15 +1,15 @@
 name,figure,value
 llr_tile,bench_port_gbps,544
-llr_tile,cell_area_um2,4365.89
+llr_tile,cell_area_um2,4343
 llr_tile,core_area_um2,6950.43
 llr_tile,die_area_um2,7355.76
 llr_tile,excepted_endpoints,2808
 llr_tile,exceptions,10
-llr_tile,hold_slack_ns,0.009307
+llr_tile,hold_slack_ns,0.009312
 llr_tile,max_delays_ns,10.9412
 llr_tile,period_ns,0.941176
-llr_tile,power_mw,25.1306
-llr_tile,setup_slack_ns,0.042637
+llr_tile,power_mw,25.07
+llr_tile,setup_slack_ns,0.019518
 llr_tile,synth_cells,21352
 llr_tile,timed_endpoints,23660
-llr_tile,wire_length_um,156313
+llr_tile,wire_length_um,155561

@@ -2,10 +2,13 @@ include = "signoff/llr_tile.limits.toml"
 design = "designs/llr_tile.json"
 patience = 4
 
+[vars]
+results = "build/flow/results/asap7/llr_tile/base"
+
 [files]
-synth = "build/flow/results/asap7/llr_tile/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/llr_tile/base/6_final.odb"
-gds = "build/flow/results/asap7/llr_tile/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

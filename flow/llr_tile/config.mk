@@ -29,7 +29,7 @@ export SYNTH_ARGS = -noabc
 
 # timing corners and wire estimates
 export CORNERS = slow fast
-export LAYER_PARASITICS_FILE = $(TILE_FLOW_DIR)/parasitics.tcl
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/parasitics.tcl
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
