@@ -16,8 +16,9 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/llr_top/config.mk
 
 SIGNOFF = signoff run
 
-.PHONY: all ci model model-python bench mutants early floorplan-check \
-        tile-synth tile-place tile tile-views tile-views-placed top-synth top-place top handoff signoff clean
+.PHONY: all ci model model-python bench coverage mutants early floorplan-check \
+        tile-synth tile-place tile tile-views tile-views-placed top-synth top-place top top-flow handoff signoff \
+        scan-shift reset-sim own-checks clean
 
 all: tile top
 
@@ -33,6 +34,15 @@ model-python:
 bench:
 	$(SIGNOFF) signoff/llr_top.toml --only lock,design,bench --out build/signoff/bench_top
 	$(SIGNOFF) signoff/llr_tile.toml --only lock,design,bench --out build/signoff/bench_tile
+
+# both levels side by side, since each takes minutes
+coverage:
+	mkdir -p build
+	$(SIGNOFF) signoff/llr_top.toml --only coverage -j 4 --out build/signoff/coverage_top > build/coverage_top.log 2>&1 & top=$$!; \
+	$(SIGNOFF) signoff/llr_tile.toml --only coverage -j 4 --out build/signoff/coverage_tile > build/coverage_tile.log 2>&1 & tile=$$!; \
+	wait $$top; top_status=$$?; wait $$tile; tile_status=$$?; \
+	cat build/coverage_top.log build/coverage_tile.log; \
+	test $$top_status -eq 0 -a $$tile_status -eq 0
 
 mutants:
 	$(SIGNOFF) signoff/llr_top.toml --only mutants -j $(THREADS) --out build/signoff/mutants_top
@@ -76,7 +86,12 @@ top-place: top-synth
 	$(TOP_FLOW) $(TOP_RESULTS)/3_3_place_gp.odb
 
 top: tile
+	$(MAKE) --no-print-directory top-flow
+
+# the top alone, on the tile's views as they stand
+top-flow:
 	$(TOP_FLOW) finish
+	cp $(TOP_RESULTS)/llr_top_bumps.toml signoff/llr_top_bumps.toml
 
 # checks on the placed design
 
@@ -88,15 +103,33 @@ early:
 	$(SIGNOFF) signoff/llr_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb --out build/signoff/early_tile
 	$(SIGNOFF) signoff/llr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
-ci: model-python bench mutants tile-place floorplan-check
+ci: model-python bench coverage mutants tile-place floorplan-check
 	$(TILE_FLOW) place
 	$(MAKE) --no-print-directory tile-views-placed top-synth early
+
+# the project's own checks on the final layouts
+
+scan-shift:
+	python3 scripts/scan_shift.py --level tile --netlist $(TILE_RESULTS)/6_final.v --work build/scan_shift/tile
+	python3 scripts/scan_shift.py --level top --netlist $(TOP_RESULTS)/6_final.v \
+	  --tile-netlist $(TILE_RESULTS)/6_final.v --work build/scan_shift/top
+
+reset-sim:
+	python3 scripts/reset_sim.py --work build/reset_sim
+
+# flat timing reads the parasitics that each level's sign-off run extracts
+own-checks:
+	python3 scripts/flat_timing.py --threads $(THREADS)
+	python3 scripts/vt_share.py $(TILE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+	python3 scripts/utilization.py $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/6_final.odb \
+	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/6_final.odb
 
 # sign-off
 
 signoff: top
 	$(SIGNOFF) signoff/llr_tile.toml -j $(THREADS)
 	$(SIGNOFF) signoff/llr_top.toml -j $(THREADS)
+	$(MAKE) --no-print-directory -k scan-shift reset-sim own-checks
 
 clean:
 	rm -rf $(FLOW_WORK) build/signoff
