@@ -1,4 +1,4 @@
-include = "signoff/llr_top.limits.toml"
+include = ["signoff/llr_top.limits.toml", "signoff/llr_top_bumps.toml"]
 design = "designs/llr_top.json"
 patience = 8
 

@@ -44,10 +44,11 @@ export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export TILE_CHANNEL_MIN = 4
 export WEST_CHANNEL_MAX = 10
 export SPINE_MIN = 4
+export SPINE_GROWTH = 1.3
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
-export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/pool_cluster.tcl
+export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/post_tapcell.tcl
 export POOL_CLUSTER_DENSITY = 0.5
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
@@ -77,6 +78,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # clock tree
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/parasitics.tcl
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_PORTS = core_clk ring_clk
+export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_HOP = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -82,7 +82,8 @@ set west_width [round_up [expr {$west_area / $density / $die_height + $halo}] $x
 if {$west_width > $::env(WEST_CHANNEL_MAX)} {
   utl::error FLW 952 "the west channel needs $west_width um, over its limit of $::env(WEST_CHANNEL_MAX) um"
 }
-set spine_width [round_up [expr {$spine_area / $density / $die_height + $halo}] $site_width]
+# The spine's cells grow by the timing-driven placement's buffers, repair and the clock tree before the density is met.
+set spine_width [round_up [expr {$spine_area * $::env(SPINE_GROWTH) / $density / $die_height + $halo}] $site_width]
 set spine_width [expr {max($spine_width, $::env(SPINE_MIN))}]
 set die_width [round_up [expr {$west_width + $tile_width + $spine_width}] $site_width]
 set spine_width [expr {$die_width - $west_width - $tile_width}]

@@ -3,6 +3,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
+source $::env(TOP_FLOW_DIR)/tile_clock_taps.tcl
+read_sdc $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

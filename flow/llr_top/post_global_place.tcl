@@ -1,7 +1,12 @@
 source $::env(COMMON_FLOW_DIR)/scan_stitch.tcl
 
-# the credit pool's flops are free again for legalization and sizing
+# the gaps between tiles open again for repair
 set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
+# the credit pool's flops are free again for legalization and sizing
 set released 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM" && [string match SDFH* [[$inst getMaster] getName]]} {
@@ -43,3 +48,22 @@ foreach bterm [$block getBTerms] {
   incr added
 }
 utl::info FLW 958 "port buffers: $added added for ports that buffer_ports left out"
+
+# top logic left in the west channel crosses a tile to reach the spine
+set column_west [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set column_west [expr {min($column_west, [[$inst getBBox] xMin])}]
+  }
+}
+set stray 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  if {[[$inst getBBox] xMax] <= $column_west && ![regexp {^(input|output|port_buffer)} [$inst getName]]} {
+    incr stray
+  }
+}
+utl::info FLW 960 "west channel: $stray cells other than port buffers"

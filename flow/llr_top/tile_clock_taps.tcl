@@ -1,0 +1,85 @@
+# The local trees clock each tile's pin with the top's flip-flops beside it, but the tile's own tree adds its
+# insertion delay behind the pin. Each tile's clock pin therefore moves up its trunk to the last buffer whose output
+# is early enough for the tile's flip-flops to be clocked with the top's registers beside it, measured at the slow
+# corner with the tile's insertion delay from its Liberty view.
+proc liberty_insertion {path pin} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text $start]
+    regexp -start $at {values\("([0-9.]+)"\)} $text -> value
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0 * 1e-12}]
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc slow_arrival {inst clock} {
+  set pin [lindex [get_pins [$inst getName]/Y] 0]
+  return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock slow]
+}
+
+set block [ord::get_db_block]
+set latencies [::clock_arrival::latencies {llr_tile}]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend tiles $inst
+  }
+}
+
+foreach clock $::env(CLOCK_TRUNK_PORTS) {
+  set insertion [liberty_insertion $::env(TILE_VIEWS)/llr_tile_slow.lib $clock]
+
+  # mean latency of the top's registers of this clock beside each tile
+  set sums {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    set y [lindex [[sta::sta_to_db_inst [$pin instance]] getLocation] 1]
+    set nearest ""
+    foreach tile $tiles {
+      set distance [expr {abs(([[$tile getBBox] yMin] + [[$tile getBBox] yMax]) / 2 - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $tile
+        set best $distance
+      }
+    }
+    dict lappend sums $nearest [dict get $corners slow]
+  }
+
+  # a tile with none of the clock's registers beside it takes the mean of them all
+  set all [concat {*}[dict values $sums]]
+  foreach tile $tiles {
+    set values [expr {[dict exists $sums $tile] ? [dict get $sums $tile] : $all}]
+    set target [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values] - $insertion}]
+
+    # up from the pin to the trunk, then along the trunk to its root
+    set clock_pin [$tile findITerm $clock]
+    set net [$clock_pin getNet]
+    while {![string match clock_trunk_* [$net getName]]} {
+      set net [[[driver_inst $net] findITerm A] getNet]
+    }
+    set chosen $net
+    while {[string match clock_trunk_* [[driver_inst $net] getName]]} {
+      set buffer [driver_inst $net]
+      set chosen $net
+      if {[slow_arrival $buffer $clock] <= $target} {
+        break
+      }
+      set net [[$buffer findITerm A] getNet]
+    }
+    $clock_pin disconnect
+    $clock_pin connect $chosen
+    utl::info FLW 962 "[$tile getName] $clock: tile registers wanted at [format %.0f [expr {($target + $insertion) * 1e12}]] ps, pin on [$chosen getName]"
+  }
+}
