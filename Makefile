@@ -124,6 +124,28 @@ own-checks:
 	python3 scripts/utilization.py $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/6_final.odb \
 	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/6_final.odb
 
+# hand-off views for chip integration, from the final databases and each level's sign-off run
+HANDOFF := build/handoff
+
+handoff:
+	rm -rf $(HANDOFF)
+	for level in llr_tile llr_top; do \
+	  results=$(FLOW_WORK)/results/asap7/$$level/base; \
+	  mkdir -p $(HANDOFF)/$$level/spef $(HANDOFF)/$$level/sdc $(HANDOFF)/$$level/reports || exit 1; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
+	  for corner in SS TT FF; do \
+	    cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/spef/$$level.$$corner.spef || exit 1; \
+	  done; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/sdc/ || exit 1; \
+	  cp build/signoff/$$level/report.json $(HANDOFF)/$$level/reports/signoff.json || exit 1; \
+	  cp -r build/signoff/$$level/timing build/signoff/$$level/ir $(HANDOFF)/$$level/reports/ || exit 1; \
+	done
+	cp $(TILE_RESULTS)/llr_tile.lef $(HANDOFF)/llr_tile/
+	for corner in $(TILE_CORNERS); do cp $(TILE_RESULTS)/llr_tile_$$corner.lib $(HANDOFF)/llr_tile/ || exit 1; done
+	cp doc/interface.rst $(HANDOFF)/
+	ls -R $(HANDOFF) | head -40
+
 # sign-off
 
 signoff: top

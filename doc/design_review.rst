@@ -96,7 +96,8 @@ the same way and add rows here.
      - medium
      - The ingress and the fold take the west 40% of the width, and egress stage 2 moves to the
        middle.
-     - the tile's placed density and congestion maps in runs/
+     - the placed density and congestion maps of both levels in runs/ (tile placement, top
+       placement records)
    * - 10
      - Each top port needs a buffer and the retiming stage holds about 4,200 flip-flops, so the
        top places about 25,000 instances, not 16,000. A spine sized from 16,000 cells is too
@@ -104,7 +105,8 @@ the same way and add rows here.
      - medium
      - The spine and the west channel are sized from about 25,000 placed instances. The planned
        logic size stays 16,000 cells until trial synthesis, and runs/ records both counts.
-     - the top's first synthesis and placement counts in runs/
+     - the top's synthesis and placement counts and its placed maps in runs/ (top placement
+       record)
    * - 11
      - The cell setting in the limits is twice each level's estimate, and the size check allows
        one and a half times the setting, so it alone would pass a tile of 63,000 synthesized
@@ -178,3 +180,21 @@ the same way and add rows here.
        flit. The start bit comes from the FEC block's own alignment, so outside a reset a whole
        flit cannot vanish.
      - the Murphi model ``link`` and ``+test=replay_loss``
+   * - 20
+     - Found in the top's first placements. Spine logic that global placement spreads into the
+       west channel or the gaps between tiles reaches the spine only through a gap, since nothing
+       horizontal above M6 carries signals over a tile. The credit pool's return path crossed a
+       tile that way at -106.6 ps.
+     - medium
+     - The gaps are blocked through global placement and the spine is sized for 30% growth of
+       its cells, which left 267 stray cells in the west channel, down from 1,190.
+     - top-place-3 in the top placement record
+   * - 21
+     - Found in the top's first clock tree. The stock tree builder clocked the top's flip-flops
+       along the 1.1 mm spine 500 ps apart and clocked the tiles' pins with them, so their
+       registers came a tile's insertion delay late. About 10,000 hold misses followed, and their
+       buffers filled the west channel until detailed placement failed.
+     - high
+     - Each clock has a balanced trunk up the spine to a tap beside each tile, and each tile's
+       clock pin is moved up the trunk by the tile's insertion delay at both corners.
+     - the top clock tree record and the top's sign-off run

@@ -61,3 +61,52 @@ side of each tile port suggests wider tile budgets on ``egr_in_`` (535 ps), ``eg
 (430 ps) and ``tx_`` (480 ps), and 755 ps on ``pool_req_`` unless each tile's requests are
 registered toward the spine. None of these was changed yet. A picture of the middle of the
 column is ``images/llr_top_placed_middle.png``.
+
+top-place-3
+-----------
+
+A first run with the new scan stitching (top-flow-1) placed at -106.6 ps after detailed
+placement. Its worst path, the credit pool's return register, passed through an inverter in the
+west channel::
+
+    u_credit_pool.returned_vc[19]/QN ... _16075_/Y (INVx2, x = 1.9 um) ... repaid[3]/D   -106.64 slack
+
+Global placement had spread 1,190 cells of spine logic into the west channel and 1,361 into the
+gaps between tiles. Neither can reach the spine except along a gap, since M8 carries only power
+and nothing else horizontal crosses a tile. A trial with the west channel blocked as well put the
+west ports' buffers into the spine and reached -1,219 ps after repair, so it was stopped.
+
+top-place-3 blocks only the seven gaps between tiles through global placement
+(``flow/llr_top/column_blockages.tcl``) and sizes the spine for 30% growth of its cells
+(``SPINE_GROWTH``), so that global placement no longer has to spill logic to meet its density:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-flow-1
+     - top-place-3
+   * - die
+     - 64.530 by 1,120.770 um
+     - 66.258 by 1,120.770 um
+   * - spine width
+     - 6.804 um
+     - 8.532 um
+   * - global placement utilization
+     - 63%
+     - 35%
+   * - cells in the west channel other than port buffers
+     - 1,190
+     - 267
+   * - worst setup after detailed placement
+     - -106.6 ps
+     - -52.3 ps (TNS -340 ps), at ``u_credit_pool.gen_vc[4].gen_port[1].loans[3]``
+
+The scan hops no longer appear among the worst paths: each core chain of the top now starts
+within 18 um of the south edge and its longest hop is 112 um. The placed picture of top-place-3
+is ``images/llr_top_placed.png`` (north to the left; cells by kind, density of the top's own cells
+in 2 um bins, and the global router's usage). The usage panel reads over 100% over the tiles:
+their abstract blocks M1 to M6, and the picture's own global route is run with
+``-allow_congestion`` and without the flow's layer settings, so over the tiles it shows demand
+that the flow's router has to place on M7 or in the gaps. The flow's own global route of the
+same placement is recorded in ``2026-12-24_top_clock_tree.rst``.

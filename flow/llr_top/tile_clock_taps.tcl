@@ -1,7 +1,8 @@
 # The local trees clock each tile's pin with the top's flip-flops beside it, but the tile's own tree adds its
 # insertion delay behind the pin. Each tile's clock pin therefore moves up its trunk to the last buffer whose output
-# is early enough for the tile's flip-flops to be clocked with the top's registers beside it, measured at the slow
-# corner with the tile's insertion delay from its Liberty view.
+# is early enough, at both corners, for the tile's flip-flops to be clocked no later than the top's registers beside
+# it, with the tile's insertion delay from its Liberty view of each corner. The tile's tree and the trunk scale
+# differently between the corners, so the fast corner usually decides.
 proc liberty_insertion {path pin} {
   set file [open $path]
   set text [read $file]
@@ -25,9 +26,9 @@ proc driver_inst {net} {
   return ""
 }
 
-proc slow_arrival {inst clock} {
+proc arrival {inst clock corner} {
   set pin [lindex [get_pins [$inst getName]/Y] 0]
-  return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock slow]
+  return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock $corner]
 }
 
 set block [ord::get_db_block]
@@ -39,12 +40,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+set corners {slow fast}
 foreach clock $::env(CLOCK_TRUNK_PORTS) {
-  set insertion [liberty_insertion $::env(TILE_VIEWS)/llr_tile_slow.lib $clock]
+  set insertion {}
+  foreach corner $corners {
+    dict set insertion $corner [liberty_insertion $::env(TILE_VIEWS)/llr_tile_$corner.lib $clock]
+  }
 
-  # mean latency of the top's registers of this clock beside each tile
+  # latencies of the top's registers of this clock beside each tile
   set sums {}
-  dict for {pin corners} [dict get $latencies $clock] {
+  dict for {pin values} [dict get $latencies $clock] {
     set y [lindex [[sta::sta_to_db_inst [$pin instance]] getLocation] 1]
     set nearest ""
     foreach tile $tiles {
@@ -54,14 +59,18 @@ foreach clock $::env(CLOCK_TRUNK_PORTS) {
         set best $distance
       }
     }
-    dict lappend sums $nearest [dict get $corners slow]
+    dict lappend sums $nearest $values
   }
 
   # a tile with none of the clock's registers beside it takes the mean of them all
   set all [concat {*}[dict values $sums]]
   foreach tile $tiles {
     set values [expr {[dict exists $sums $tile] ? [dict get $sums $tile] : $all}]
-    set target [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values] - $insertion}]
+    set target {}
+    foreach corner $corners {
+      set mean [expr {[::tcl::mathop::+ {*}[lmap value $values {dict get $value $corner}]] / double([llength $values])}]
+      dict set target $corner [expr {$mean - [dict get $insertion $corner]}]
+    }
 
     # up from the pin to the trunk, then along the trunk to its root
     set clock_pin [$tile findITerm $clock]
@@ -70,16 +79,21 @@ foreach clock $::env(CLOCK_TRUNK_PORTS) {
       set net [[[driver_inst $net] findITerm A] getNet]
     }
     set chosen $net
-    while {[string match clock_trunk_* [[driver_inst $net] getName]]} {
-      set buffer [driver_inst $net]
+    while {[set buffer [driver_inst $net]] ne "" && [string match clock_trunk_* [$buffer getName]]} {
       set chosen $net
-      if {[slow_arrival $buffer $clock] <= $target} {
+      set early 1
+      foreach corner $corners {
+        if {[arrival $buffer $clock $corner] > [dict get $target $corner]} {
+          set early 0
+        }
+      }
+      if {$early} {
         break
       }
       set net [[$buffer findITerm A] getNet]
     }
     $clock_pin disconnect
     $clock_pin connect $chosen
-    utl::info FLW 962 "[$tile getName] $clock: tile registers wanted at [format %.0f [expr {($target + $insertion) * 1e12}]] ps, pin on [$chosen getName]"
+    utl::info FLW 962 "[$tile getName] $clock: tile pin wanted by [format %.0f [expr {[dict get $target slow] * 1e12}]] ps slow and [format %.0f [expr {[dict get $target fast] * 1e12}]] ps fast, on [$chosen getName]"
   }
 }
