@@ -18,7 +18,7 @@ SIGNOFF = signoff run
 
 .PHONY: all ci model model-python bench coverage mutants early floorplan-check \
         tile-synth tile-place tile tile-views tile-views-placed top-synth top-place top top-flow handoff signoff \
-        scan-shift reset-sim own-checks clean
+        scan-shift reset-sim own-checks drop-sweep toggle-rates clean
 
 all: tile top
 
@@ -117,6 +117,13 @@ scan-shift:
 reset-sim:
 	python3 scripts/reset_sim.py --work build/reset_sim
 
+# the tile's drop at every offset of the bump array, from the tile's sign-off run and the top's grid
+drop-sweep:
+	python3 scripts/drop_sweep.py --threads $(THREADS)
+
+toggle-rates:
+	python3 scripts/toggle_rates.py --threads $(THREADS)
+
 # flat timing reads the parasitics that each level's sign-off run extracts
 own-checks:
 	python3 scripts/flat_timing.py --threads $(THREADS)
@@ -151,7 +158,7 @@ handoff:
 signoff: top
 	$(SIGNOFF) signoff/llr_tile.toml -j $(THREADS)
 	$(SIGNOFF) signoff/llr_top.toml -j $(THREADS)
-	$(MAKE) --no-print-directory -k scan-shift reset-sim own-checks
+	$(MAKE) --no-print-directory -k scan-shift reset-sim own-checks drop-sweep toggle-rates
 
 clean:
 	rm -rf $(FLOW_WORK) build/signoff
