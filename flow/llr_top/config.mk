@@ -83,6 +83,7 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export CLOCK_TRUNK_PORTS = core_clk ring_clk
 export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_HOP = 60
+export CLOCK_TAP_WIRE = slow 45 fast 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

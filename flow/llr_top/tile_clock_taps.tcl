@@ -2,7 +2,8 @@
 # insertion delay behind the pin. Each tile's clock pin therefore moves up its trunk to the last buffer whose output
 # is early enough, at both corners, for the tile's flip-flops to be clocked no later than the top's registers beside
 # it, with the tile's insertion delay from its Liberty view of each corner. The tile's tree and the trunk scale
-# differently between the corners, so the fast corner usually decides.
+# differently between the corners, so the fast corner usually decides. The wire from the trunk across the spine to
+# the pin comes on top (CLOCK_TAP_WIRE, in ps: 30 at the fast corner on top-flow-4).
 proc liberty_insertion {path pin} {
   set file [open $path]
   set text [read $file]
@@ -69,7 +70,7 @@ foreach clock $::env(CLOCK_TRUNK_PORTS) {
     set target {}
     foreach corner $corners {
       set mean [expr {[::tcl::mathop::+ {*}[lmap value $values {dict get $value $corner}]] / double([llength $values])}]
-      dict set target $corner [expr {$mean - [dict get $insertion $corner]}]
+      dict set target $corner [expr {$mean - [dict get $insertion $corner] - [dict get $::env(CLOCK_TAP_WIRE) $corner] * 1e-12}]
     }
 
     # up from the pin to the trunk, then along the trunk to its root
@@ -97,3 +98,4 @@ foreach clock $::env(CLOCK_TRUNK_PORTS) {
     utl::info FLW 962 "[$tile getName] $clock: tile pin wanted by [format %.0f [expr {[dict get $target slow] * 1e12}]] ps slow and [format %.0f [expr {[dict get $target fast] * 1e12}]] ps fast, on [$chosen getName]"
   }
 }
+
