@@ -166,3 +166,43 @@ clocking. The drc check read 36 of the tile's 84 windows of 10 um. The rtl check
 17,043 compare points (CRC terms) to random cycles, and equiv and rtl compare with ``scan_en``
 at 0 only. The scan chains were not flushed in simulation in this pass. The drop is measured from the tile's
 M6 pins, so the top's share from the bumps to those pins is not in these figures.
+
+tile-clean-1
+------------
+
+tile-close-2 had been routed from a placement made before two settings of its flow. ``make
+tile`` was therefore run into an empty work folder from the committed scripts, at 8 threads.
+It routed with no router violation, and a whole sign-off run on it gives SIGNOFF PASS (27 checks
+passed; frozen, macros, antenna, rebuilt, levels and faults not applicable). That database
+replaced tile-close-2's in ``build/flow`` and its figures are in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile-close-2
+     - tile-clean-1
+   * - setup, SS
+     - +42.6 ps
+     - +19.5 ps
+   * - hold, FF
+     - +9.3 ps
+     - +9.3 ps
+   * - cell area
+     - 4,365.9 um2
+     - 4,343.0 um2
+   * - power, virus
+     - 25.13 mW
+     - 25.07 mW
+   * - drop, worst rail
+     - 0.74%
+     - 0.61%
+   * - port skew
+     - 11 ps
+     - 10 ps
+   * - utilization, final
+     - --
+     - 63.1%
+
+The die stays 54.27 by 135.54 um (7,355.8 um2), the area goal at RTL freeze. The placed
+utilization is 53.7%.

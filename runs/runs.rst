@@ -131,3 +131,58 @@ the last column.
      - 15,805 own
      - not read
      - ``2026-12-24_top_placement.rst``
+   * - tile-clean-1
+     - tile
+     - GDS and whole sign-off, SIGNOFF PASS (``make tile`` in an empty folder)
+     - +19.5
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 21,352
+     - 4,343 (placed and routed)
+     - ``2026-12-24_tile_first_pass.rst``
+   * - top-flow-1
+     - top
+     - clock tree (stopped, DPL-0036)
+     - -106.6 (placed)
+     - -808 (placed)
+     - 10,101 endpoints
+     - not read
+     - not run
+     - 15,805 own
+     - not read
+     - ``2026-12-24_top_placement.rst``, ``2026-12-24_top_clock_tree.rst``
+   * - top-place-3
+     - top
+     - detailed placement
+     - -52.3
+     - -340
+     - not read
+     - see the picture
+     - not run
+     - 15,805 own
+     - 63,662 (die, tiles included)
+     - ``2026-12-24_top_placement.rst``
+   * - top-flow-4
+     - top
+     - global route (not converged)
+     - -106.9 (after the tree)
+     - -2,420
+     - repaired (5,087 buffers)
+     - not converged
+     - not run
+     - 15,805 own
+     - 64,085 (die, tiles included)
+     - ``2026-12-24_top_clock_tree.rst``
+   * - top-flow-5
+     - top
+     - clock tree (stopped, RSZ-0060)
+     - --
+     - --
+     - 10,881 buffers, -15.0
+     - --
+     - not run
+     - 15,805 own
+     - --
+     - ``2026-12-24_top_clock_tree.rst``

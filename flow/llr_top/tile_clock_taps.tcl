@@ -2,8 +2,9 @@
 # insertion delay behind the pin. Each tile's clock pin therefore moves up its trunk to the last buffer whose output
 # is early enough, at both corners, for the tile's flip-flops to be clocked no later than the top's registers beside
 # it, with the tile's insertion delay from its Liberty view of each corner. The tile's tree and the trunk scale
-# differently between the corners, so the fast corner usually decides. The wire from the trunk across the spine to
-# the pin comes on top (CLOCK_TAP_WIRE, in ps: 30 at the fast corner on top-flow-4).
+# differently between the corners, so the fast corner usually decides. CLOCK_TAP_WIRE (ps a corner) can allow for
+# the wire from the trunk to the pin, 30 ps at the fast corner. It is left at 0: one buffer further up, the tiles'
+# outputs into the retiming stage missed hold by 15 ps and their repair ran out of buffers after 10,881.
 proc liberty_insertion {path pin} {
   set file [open $path]
   set text [read $file]
