@@ -11,7 +11,8 @@ Placement
 
 The block is a tall rectangle with its tile column along the west side and its spine along the
 east edge. Tile 0 is at the north. Port ``p``'s west and east pins face tile ``p``, so each
-port's transmit block and crossbar connection should sit level with that tile.
+port's transmit block and crossbar connection should sit level with that tile. The ``cb_`` pins
+of all eight ports sit together in the middle of the east edge, beside the credit pool.
 
 .. list-table::
    :header-rows: 1

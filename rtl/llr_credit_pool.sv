@@ -43,16 +43,25 @@ module llr_credit_pool (
     return index;
   endfunction
 
+  // A balanced tree of adds, pairs first: a chain of one add a port was the pool's longest path
+  // after placement. The tree needs a power-of-two port count (checked below).
   function automatic logic [COUNT_BITS-1:0] count_ones(input logic [PORT_COUNT-1:0] bits);
-    logic [COUNT_BITS-1:0] count;
-    count = '0;
+    logic [COUNT_BITS-1:0] sums [PORT_COUNT];
     for (int i = 0; i < PORT_COUNT; i++) begin
-      count = count + COUNT_BITS'(bits[i]);
+      sums[i] = COUNT_BITS'(bits[i]);
     end
-    return count;
+    for (int width = PORT_COUNT; width > 1; width = width / 2) begin
+      for (int i = 0; i < width / 2; i++) begin
+        sums[i] = sums[2 * i] + sums[2 * i + 1];
+      end
+    end
+    return sums[0];
   endfunction
 
-  logic [PORT_COUNT-1:0] returned_valid;
+  if ((PORT_COUNT & (PORT_COUNT - 1)) != 0) begin : gen_port_count_check
+    $error("llr_credit_pool: count_ones needs a power-of-two PORT_COUNT");
+  end
+
   logic [PORT_COUNT-1:0][VC_BITS-1:0] returned_vc;
 
   logic [7:0] limit;
@@ -64,13 +73,18 @@ module llr_credit_pool (
   logic [VC_COUNT-1:0][PORT_COUNT-1:0] granted;
   logic [VC_COUNT-1:0][PORT_COUNT-1:0] deliver;
 
-  // cb input register
+  // cb input register. Each return is decoded to its VC before the register, so that the
+  // repayment and the grant paths start from a register bit, not from a compare.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      returned_valid <= '0;
+      return_hit <= '0;
       returned_vc <= '0;
     end else begin
-      returned_valid <= cb_valid;
+      for (int v = 0; v < VC_COUNT; v++) begin
+        for (int p = 0; p < PORT_COUNT; p++) begin
+          return_hit[v][p] <= cb_valid[p] && cb_vc[p] == VC_BITS'(v);
+        end
+      end
       returned_vc <= cb_vc;
     end
   end
@@ -120,7 +134,6 @@ module llr_credit_pool (
       logic lower;
       logic keep;
 
-      assign return_hit[v][p] = returned_valid[p] && returned_vc[p] == VC_BITS'(v);
       assign request_hit[p] = req_valid[p] && req_vc[p] == VC_BITS'(v);
       assign repay[p] = return_hit[v][p] && holding[v][p];
       assign raise = grant[p] && !repay[p];

@@ -13,7 +13,11 @@ import subprocess
 import sys
 import zlib
 
-import numpy as np
+# Each worker solves on one core: numpy's own threads would multiply --threads by the core count.
+for _name in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ[_name] = "1"
+
+import numpy as np  # noqa: E402  (after the thread limits, which numpy reads when it loads)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP_RESULTS = os.path.join(ROOT, "build/flow/results/asap7/llr_top/base")

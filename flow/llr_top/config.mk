@@ -41,13 +41,18 @@ export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 0
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
-export TILE_CHANNEL_MIN = 4
+# a channel of 2.7 um holds no rows (MACRO_ROWS_HALO_Y) and no core straps (pdn.tcl): it carries only wires
+export TILE_CHANNEL_MIN = 2.5
+export TILE_CHANNEL_MAX = 10
 export WEST_CHANNEL_MAX = 10
 export SPINE_MIN = 4
-export SPINE_GROWTH = 1.3
+# The spine's cells are doubled when it is sized: at 1.3 the credit pool's bands in the middle filled 80% of an
+# 8.6 um spine, its logic spilled into the west channel, and its wires overflowed the spine's vertical tracks and
+# crossed the tiles (top-flow-7).
+export SPINE_GROWTH = 2.0
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
-export MACRO_ROWS_HALO_Y = 1
+export MACRO_ROWS_HALO_Y = 1.4
 export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/post_tapcell.tcl
 export POOL_CLUSTER_DENSITY = 0.5
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
@@ -87,6 +92,10 @@ export CLOCK_TAP_WIRE = slow 0 fast 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# The stock metrics after each stage took over ten minutes at detailed placement, so the stages write no
+# reports; slack is read from the repair logs and from sign-off.
+export SKIP_REPORT_METRICS = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

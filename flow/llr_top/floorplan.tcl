@@ -1,4 +1,4 @@
-global dbu tile_count spine_pins spine_width spine_x
+global dbu tile_count spine_pins spine_width spine_x cb_names cb_pitch cb_first
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site [[lindex [$block getRows] 0] getSite]
@@ -38,10 +38,38 @@ set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
 set x_grid 1.728
 set y_grid 0.192
 
+# The top's M6 straps beside the tiles continue the tiles' own M6 straps (pdn.tcl), since the tiles' east and west pins
+# fill every M6 slot between them. So the tile pitch is also a multiple of the tile's M6 strap pitch, read from its
+# abstract.
+set strap_ys {}
+foreach mpin [[$tile_master findMTerm VDD] getMPins] {
+  foreach box [$mpin getGeometry] {
+    if {[[$box getTechLayer] getName] eq "M6"} {
+      lappend strap_ys [$box yMin]
+    }
+  }
+}
+set strap_ys [lsort -integer -unique $strap_ys]
+if {[llength $strap_ys] < 2} {
+  utl::error FLW 954 "llr_tile has fewer than two M6 straps of VDD in its abstract"
+}
+set strap_pitch [expr {[lindex $strap_ys 1] - [lindex $strap_ys 0]}]
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+set y_grid_dbu [expr {round($y_grid * $dbu)}]
+set pitch_grid [expr {$y_grid_dbu * $strap_pitch / [gcd $y_grid_dbu $strap_pitch] / double($dbu)}]
+
 # column, tile 0 at the north
 set channel_min $::env(TILE_CHANNEL_MIN)
-set tile_pitch [round_up [expr {$tile_height + $channel_min}] $y_grid]
+set tile_pitch [round_up [expr {$tile_height + $channel_min}] $pitch_grid]
 set channel [expr {$tile_pitch - $tile_height}]
+if {$channel > $::env(TILE_CHANNEL_MAX)} {
+  utl::error FLW 955 "the channel between tiles is $channel um, over its limit of $::env(TILE_CHANNEL_MAX) um"
+}
 set south_y [round_up $channel_min $y_grid]
 set die_height [round_up [expr {$south_y + ($tile_count - 1) * $tile_pitch + $tile_height + $channel_min}] $row_height]
 
@@ -105,15 +133,11 @@ dict for {index inst} $tiles {
 }
 
 # Each port's pin faces the pin of the same name on its tile, on the same layer, so the port buffer sits on a straight
-# wire. Ports of the top alone take the pin of the tile that they serve: cb_ the pool return, the clocks, resets and
-# scan enable the middle tile's.
+# wire. Ports of the top alone take the pin of the middle tile: the clocks, resets and scan enable. The cb_ returns
+# feed the credit pool, which sits in the middle of the spine, so their pins sit there too (cb_slot).
 proc tile_pin {name width} {
   set base [regsub {\[\d+\]$} $name ""]
   regexp {\[(\d+)\]$} $name -> bit
-  switch $base {
-    cb_valid { set base pool_ret_valid }
-    cb_vc { set base pool_ret_vc }
-  }
   if {$base in {core_clk ring_clk core_rst_n ring_rst_n scan_en}} {
     return [list [expr {$::tile_count / 2}] $base]
   }
@@ -160,6 +184,20 @@ proc spine_slot {side name} {
   return [expr {$::spine_x + 0.5 + $step * ([lsearch -exact $names $name] + 0.5)}]
 }
 
+# cb_ pins on M4, two M4 pitches apart, centred on the channel between the two middle tiles
+set cb_names {}
+foreach bterm [$block getBTerms] {
+  if {[string match cb_* [$bterm getName]]} {
+    lappend cb_names [$bterm getName]
+  }
+}
+set cb_names [lsort -dictionary $cb_names]
+set cb_pitch [expr {2 * [[[ord::get_db_tech] findLayer M4] getPitchY] / double($dbu)}]
+set cb_first [expr {round(($die_height / 2.0 - $cb_pitch * ([llength $cb_names] - 1) / 2.0) / $y_grid) * $y_grid}]
+proc cb_slot {name} {
+  return [expr {$::cb_first + $::cb_pitch * [lsearch -exact $::cb_names $name]}]
+}
+
 set pin_depth 0.25
 set placed 0
 foreach bterm [$block getBTerms] {
@@ -172,6 +210,9 @@ foreach bterm [$block getBTerms] {
   if {$side in {north south} && ([string match ring_* $name] || [string match scan_out* $name])} {
     set layer M5
     set x [spine_slot $side $name]
+  } elseif {[string match cb_* $name]} {
+    set layer M4
+    set y [cb_slot $name]
   } else {
     lassign [tile_pin $name [dict get $widths $base]] index pin_name
     lassign [pin_box [dict get $tiles $index] $pin_name] layer x y

@@ -11,8 +11,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# State and return registers, without the lane registers, which sit by their tiles. They are ordered by VC, with
-# the registers that every VC reads (returns, loan limit) between VC 3 and VC 4.
+# State and return registers, without the lane registers, which sit by their tiles. They are ordered by VC (the
+# decoded returns with their VC), with the registers that every VC reads (loan limit) between VC 3 and VC 4.
 set named {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[regexp {gen_vc\\?\[(\d+)\\?\]} $name -> vc]} {
-  } elseif {[regexp {^u_credit_pool\.(free|holding)\\?\[(\d+)\\?\]} $name -> field bit]} {
+  } elseif {[regexp {^u_credit_pool\.(free|holding|return_hit)\\?\[(\d+)\\?\]} $name -> field bit]} {
     set vc [expr {$bit / 8}]
   } else {
     set vc 3.5

@@ -1,0 +1,106 @@
+Top floorplan for routing
+=========================
+
+top-flow-4 placed and built the clock tree of ``llr_top`` but its global route did not converge
+(``2026-12-24_top_clock_tree.rst``). The runs below find the causes and change the floorplan,
+the power grid and the credit pool until the top routes. All are at 8 threads, with the tile
+views of run tile-clean-2 (the tile rebuilt by ``make tile`` in an empty folder on this machine:
+SIGNOFF PASS, setup +19.5 ps at SS, hold +9.3 ps at FF, the same figures as tile-clean-1).
+Congestion figures come from ``global_route -allow_congestion`` with no extra iterations and
+the platform's layer adjustment of 0.25, run on the placed or clock-tree database; on a placed
+database the unbuilt clock nets add to the vertical demand.
+
+Tile pins against the top's straps
+----------------------------------
+
+The tile's abstract puts 1,212 pins on its west edge and 1,118 on its east edge, on M4 and M6,
+one every 0.192 um, and leaves out only the heights of the tile's own M6 strap pairs (every
+5.12 um). The top's M6 straps in the west channel and the spine were pairs every 4.32 um, so
+about one M6 pin in seven met a top strap on its own track beside the tile and could not be
+reached along M6. The top's M5 straps (every 2.16 um) also crossed the channels between tiles,
+where the tiles' north and south pins on M5 meet.
+
+From top-flow-6 on:
+
+* the tile pitch is a multiple of the tile's M6 strap pitch and of the 0.192 um track grid
+  (15.36 um), which gives 138.24 um and channels of 2.70 um between tiles
+  (``flow/llr_top/floorplan.tcl``);
+* the top's M6 pairs beside the tiles continue the tiles' own pairs at the same pitch, width,
+  spacing, order and height (``flow/llr_top/pdn.tcl``: pitch 5.12 um, offset 0.938 um, ground
+  first), so no tile pin faces a strap;
+* the channels between tiles hold no rows (``MACRO_ROWS_HALO_Y`` 1.4 um) and the tiles' macro
+  grid has a halo across them, so none of the top's core straps enters a channel;
+* M8 and M9 are widened for the drop (below): M8 straps of 2 um in pairs every 6 um, M9 straps
+  of 3 um in pairs every 8 um.
+
+The credit pool
+---------------
+
+top-flow-6 (the floorplan above, the credit pool of ``4b45192``, the ``cb_`` pins moved from
+beside each tile to the middle of the east edge, where the pool sits) placed at -48.85 ps
+after detailed placement. The worst path ran from the pool's return register through an
+eight-step chain of adds (the count of repayments) to ``repaid``. Its stage metrics took over
+ten minutes after detailed placement, so it was stopped there, and the top's stages now skip
+them (``SKIP_REPORT_METRICS``).
+
+top-flow-7 counted the repayments with a balanced tree of adds and placed at -11.9 ps (TNS
+-12.2 ps, two endpoints, both in the pool's loan counts). After the clock tree and repair it
+stood at -35.4 ps at ``u_credit_pool.gen_vc[0].repaid[1]`` (107 endpoints), with 5,255 hold
+buffers inserted, almost all on ``fec_`` and ``egr_in_`` inputs. Its global route again did not
+converge. The congestion report put the overflow in the middle of the spine, where the pool
+sits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-flow-7, placed
+     - top-flow-7, after the tree
+   * - total overflow (gcell edges)
+     - 167,978
+     - 218,637
+   * - M3 overflow
+     - 123,409
+     - 155,282
+   * - worst vertical overflow of one edge
+     - 99
+     - 175
+
+The spine's cells in the 100 um around the pool filled 80% of an 8.64 um spine (25 to 40%
+elsewhere), the placer had spread pool logic into the west channel beside tiles 3 and 4 (57 to
+66% there, 36% elsewhere), and the pool's nets then ran up to 250 um along the spine and across
+the tiles, where no horizontal layer is free. The tile-edge overflow of the picture in
+``2026-12-24_top_placement.rst`` is a smaller part.
+
+top-flow-8 decodes each ``cb_`` return to its VC before the pool's input register, so that the
+repayment and grant paths start from a register bit (the pool's behaviour is unchanged; the
+bench passes all sixteen items), and doubles the spine's cells when the spine is sized
+(``SPINE_GROWTH`` 2.0), which makes it 13.07 um wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-flow-7
+     - top-flow-8
+   * - die
+     - 66.37 x 1,108.62 um
+     - 70.79 x 1,108.62 um
+   * - spine
+     - 8.64 um
+     - 13.07 um
+   * - synthesized cells (own)
+     - 15,805
+     - 16,571
+   * - pool bands of the spine, utilization after global placement
+     - 79 to 82%
+     - 62 to 65%
+   * - cells in the west channel other than port buffers
+     - (not counted)
+     - 0
+   * - worst setup after detailed placement (SS)
+     - -11.9 ps
+     - met (TNS 0)
+   * - total overflow, placed
+     - 167,978
+     - 75,745 (M3 61,447)
