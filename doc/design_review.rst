@@ -187,8 +187,11 @@ the same way and add rows here.
        tile that way at -106.6 ps.
      - medium
      - The gaps are blocked through global placement and the spine is sized for 30% growth of
-       its cells, which left 267 stray cells in the west channel, down from 1,190.
-     - top-place-3 in the top placement record
+       its cells, which left 267 stray cells in the west channel, down from 1,190. The credit
+       pool still crowded the spine's middle and spilled its logic into the west channel beside
+       tiles 3 and 4 (row 23); with the spine sized for three times its cells none is left.
+     - top-place-3 in the top placement record, top-flow-7 and top-flow-9 in the top routing
+       record
    * - 21
      - Found in the top's first clock tree. The stock tree builder clocked the top's flip-flops
        along the 1.1 mm spine 500 ps apart and clocked the tiles' pins with them, so their
@@ -198,3 +201,24 @@ the same way and add rows here.
      - Each clock has a balanced trunk up the spine to a tap beside each tile, and each tile's
        clock pin is moved up the trunk by the tile's insertion delay at both corners.
      - the top clock tree record and the top's sign-off run
+   * - 22
+     - Found in the top's global route. The tiles' east and west pins take every M6 slot between
+       the tiles' own M6 strap pairs, 5.12 um apart, while the top's M6 pairs beside the tiles
+       came every 4.32 um, so about one M6 pin in seven faced a top strap on its own track. The
+       top's M5 straps also crossed the channels between tiles, where the tiles' M5 pins meet.
+     - high
+     - The tile pitch is a multiple of the strap pitch and of the 0.192 um track grid (138.24 um,
+       channels of 2.70 um), the top's M6 pairs beside the tiles continue the tiles' pairs, and
+       the channels hold no rows and none of the top's core straps.
+     - the top routing record, and the top's routing and DRC in its sign-off run
+   * - 23
+     - Found in the top's global route. The credit pool serves all eight ports, so its logic
+       packs into the middle of the spine, and in an 8.6 um spine its nets ran up to 250 um along
+       it and across tiles 3 and 4: 168,000 gcell overflows, 123,000 of them on M3, after
+       placement. The ``cb_`` pins beside each tile also put up to 560 um of wire on the pool's
+       returns (-106.9 ps after the tree in top-flow-4).
+     - high
+     - The ``cb_`` pins sit together in the middle of the east edge, each return is decoded to
+       its VC before the pool's input register, repayments are counted by a balanced tree, and
+       the spine is sized for three times its cells (19.1 um). The pool's function is unchanged.
+     - top-flow-7 to top-flow-9 in the top routing record, the bench, and the top's sign-off run

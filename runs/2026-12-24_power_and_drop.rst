@@ -135,6 +135,10 @@ far the last bump row of each rail sits from the edge. The script ends::
 Hot-spot maps
 -------------
 
+The pictures of this section were drawn over again for the grid of top-flow-9 (see
+``2026-12-24_top_route.rst``, "Drop"), which replaced the grid measured here; the text below
+describes the first maps.
+
 ``images/llr_tile_drop_worst_offset.png`` shows the total drop over tile 7 at the worst offset
 (VDD left, VSS right) and ``images/llr_tile_drop_positions.png`` every tile at the sign-off array
 (VDD above, VSS below, tile 0 on the left). Both run from 0 (dark blue) to the 3% limit (red),

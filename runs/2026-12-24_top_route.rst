@@ -104,3 +104,72 @@ bench passes all sixteen items), and doubles the spine's cells when the spine is
    * - total overflow, placed
      - 167,978
      - 75,745 (M3 61,447)
+   * - total overflow, after the tree
+     - 218,637
+     - 79,045 (M3 62,313)
+
+After the tree, top-flow-8 stood at -2.6 ps (four endpoints, a tile's ``egr_in_valid`` input) with
+2,801 hold buffers, but its overflow lay over 150 um of the spine around the pool, across the
+spine's whole width, at about 35 tracks of demand on 27 (M3, M5 and M7 together) per gcell edge:
+the pool's nets cross its middle about 800 times and the spine offered about 620 tracks. It was
+stopped in its global route.
+
+top-flow-9 sizes the spine for three times its cells (``SPINE_GROWTH`` 3.0), the rest as in
+top-flow-8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-flow-8
+     - top-flow-9
+   * - die
+     - 70.79 x 1,108.62 um
+     - 76.79 x 1,108.62 um
+   * - spine
+     - 13.07 um
+     - 19.06 um
+   * - worst setup after detailed placement (SS)
+     - met
+     - met (TNS 0)
+   * - total overflow, placed
+     - 75,745 (M3 61,447)
+     - 13,635 (M3 10,438)
+   * - worst setup after the tree and repair (SS)
+     - -2.6 ps
+     - -0.4 ps (one endpoint, ``gen_tile[7].u_tile/egr_in_valid``)
+   * - hold buffers after the tree
+     - 2,801
+     - 3,487
+
+Drop
+----
+
+``scripts/drop_sweep.py`` on the clock-tree database of top-flow-9 (die 76.79 x 1,108.62 um,
+M8 and M9 as above, the tile's current map from its sign-off run of tile-clean-2), at 1.2 times
+the power-virus load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load of the top's own cells
+     - eight real positions, worst (VDD / VSS)
+     - worst offset (VDD / VSS)
+   * - the tile's power density over the channels and the spine (89.6 mW; the script's default)
+     - 1.88 / 2.04%
+     - 4.95 / 4.53% (FAIL)
+   * - 12.95 mW, the top's own power at the virus load measured on top-place-3
+       (``2026-12-24_power_and_drop.rst``)
+     - 1.87%
+     - 3.69 / 3.41% (FAIL)
+
+With the first grid (M8 and M9 straps of 1.6 um every 10 um) the worst offset read 8.93% and
+8.10%. At the eight real positions the top's part is now 1.04 to 1.36% with the pessimistic
+load, inside its first share of 1.5%. The sweep still fails wherever only one column of a
+rail's bumps lands on the die: a rail's bumps in one column stand 100 um apart, the die's edge
+cuts off the next one, and the current for up to 95 um of column runs along M9. With the
+column's load at about 0.45 mA a micron and the M9 straps of one rail about 29 um wide at
+0.4 ohm a square, that run alone costs about 28 mV (4.0%) at the default load, so more metal in
+the same layers cannot bring it to 3%. The maps in
+``images/llr_tile_drop_worst_offset.png`` and ``images/llr_tile_drop_positions.png`` are from
+the default load (``make drop-sweep``).

@@ -186,3 +186,58 @@ the last column.
      - 15,805 own
      - --
      - ``2026-12-24_top_clock_tree.rst``
+   * - tile-clean-2
+     - tile
+     - GDS and whole sign-off, SIGNOFF PASS (``make tile`` in an empty folder on this machine)
+     - +19.5
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 21,352
+     - 4,343 (placed and routed)
+     - ``2026-12-24_top_route.rst``
+   * - top-flow-6
+     - top
+     - detailed placement (stopped in the stage metrics)
+     - -48.9
+     - --
+     - --
+     - not read
+     - not run
+     - 15,805 own
+     - --
+     - ``2026-12-24_top_route.rst``
+   * - top-flow-7
+     - top
+     - global route (not converged, stopped)
+     - -11.9 (placed); -35.4 (after the tree)
+     - -12 (placed)
+     - repaired (5,255 buffers)
+     - 167,978
+     - not run
+     - 15,805 own
+     - --
+     - ``2026-12-24_top_route.rst``
+   * - top-flow-8
+     - top
+     - global route (stopped)
+     - met (placed); -2.6 (after the tree)
+     - 0 (placed)
+     - repaired (2,801 buffers)
+     - 75,745
+     - not run
+     - 16,571 own
+     - --
+     - ``2026-12-24_top_route.rst``
+   * - top-flow-9
+     - top
+     - TOP9STAGE
+     - met (placed); -0.4 (after the tree)
+     - 0 (placed)
+     - repaired (3,487 buffers)
+     - 13,635
+     - TOP9DRC
+     - 16,571 own
+     - --
+     - ``2026-12-24_top_route.rst``

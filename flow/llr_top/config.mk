@@ -46,10 +46,11 @@ export TILE_CHANNEL_MIN = 2.5
 export TILE_CHANNEL_MAX = 10
 export WEST_CHANNEL_MAX = 10
 export SPINE_MIN = 4
-# The spine's cells are doubled when it is sized: at 1.3 the credit pool's bands in the middle filled 80% of an
+# The spine's cells are tripled when it is sized. At 1.3 the credit pool's bands in the middle filled 80% of an
 # 8.6 um spine, its logic spilled into the west channel, and its wires overflowed the spine's vertical tracks and
-# crossed the tiles (top-flow-7).
-export SPINE_GROWTH = 2.0
+# crossed the tiles (top-flow-7). At 2.0 (13.1 um) the pool's nets still overflowed M3 over 150 um of spine
+# (top-flow-8); at 3.0 (19.1 um) the placed overflow fell from 75,745 to 13,635 (top-flow-9).
+export SPINE_GROWTH = 3.0
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1.4
@@ -81,6 +82,11 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_detail_place.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+# Each tile pin lies 0.25 um inside the tile, in a gcell that the tile's abstract blocks on M1 to M6, so every
+# connection to a tile pin counts as overflow in the global router, which then never converges (top-flow-4 and
+# top-flow-9: 15,000 to 27,000 after each round of 30, half of it over the tiles). The global route is kept with
+# its overflow and the detailed router, which reads the pins' real shapes, resolves it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # clock tree
 export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/parasitics.tcl
