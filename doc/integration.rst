@@ -29,8 +29,8 @@ of all eight ports sit together in the middle of the east edge, beside the credi
    * - south
      - ``ring_out_``, ``scan_out``
 
-The outline is planned at about 70 um by 1,120 um, and the final size is to be measured from the
-floorplan. The block routes signals on M1 to M7 and owns a power mesh on M8 and M9 over its
+The outline of the current floorplan is 76.79 um by 1,108.62 um (run top-flow-9), planned at
+about 70 um by 1,120 um; it may still change before the top is signed off. The block routes signals on M1 to M7 and owns a power mesh on M8 and M9 over its
 whole area, so no chip wiring crosses it. Each port has its own buffer at the pin, and the
 budgets at the pins assume a ``BUFx4`` driver and a 5 fF load.
 

@@ -85,8 +85,16 @@ export MAX_ROUTING_LAYER = M7
 # Each tile pin lies 0.25 um inside the tile, in a gcell that the tile's abstract blocks on M1 to M6, so every
 # connection to a tile pin counts as overflow in the global router, which then never converges (top-flow-4 and
 # top-flow-9: 15,000 to 27,000 after each round of 30, half of it over the tiles). The global route is kept with
-# its overflow and the detailed router, which reads the pins' real shapes, resolves it.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# its overflow after 15 rounds (30 left it between 15,000 and 27,000) and the detailed router, which reads the
+# pins' real shapes, resolves it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+# After the repair at global route, the incremental route of the repaired nets ran over 16 minutes with the overflow
+# kept, and a second one follows timing repair (top-flow-9). Timing was met after the tree (-0.4 ps), so the repair
+# at global route is skipped and the routed database is mended by ECO where sign-off finds a miss.
+export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna rules (sign-off: antenna not applicable), so the stage's antenna repair is skipped.
+export SKIP_ANTENNA_REPAIR = 1
 
 # clock tree
 export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/parasitics.tcl

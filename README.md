@@ -12,48 +12,53 @@ pool shared across the ports, the register-ring controller and the reset synchro
 ![routed tile](runs/images/llr_tile_routed.png)
 
 The routed tile (run tile-close-2), 54.3 by 135.5 um, west edge on the left: horizontal
-wires in blue, vertical in red, M6 power straps in green. The rebuilt tile of tile-clean-1 has
-the same floorplan.
+wires in blue, vertical in red, M6 power straps in green. The rebuilt tiles of tile-clean-1 and
+tile-clean-2 have the same floorplan.
 
 ## Status
 
-The design is **not signed off**. The tile `llr_tile`, rebuilt by `make tile` from a clean
-checkout at commit `962eff0` (run tile-clean-1), gives **SIGNOFF PASS** in a whole run of both
-modes. The top `llr_top` is placed (top-place-3) and has its clock tree (top-flow-4, a trunk of
-its own up the spine), but its global route did not converge, so it has no routed database,
-GDS or whole sign-off run yet; every check that needs them stands in `signoff/pending`. The
-top's credit pool misses setup by 106.9 ps after the tree, since its returns and requests
-cross up to 560 um of spine within one cycle. The worst-offset drop sweep fails (8.93% against
-3%), while the eight real tile positions pass. RTL freeze is not declared: the pool's timing
-may call for a register stage near each port. Figures come from the runs named, recorded in
-`runs/`, at commit `4b45192` or later as stated there.
+The design is **not signed off**. The tile `llr_tile`, rebuilt by `make tile` in an empty
+folder on this machine (run tile-clean-2, the same figures as tile-clean-1), gives **SIGNOFF
+PASS** in a whole run of both modes. The top `llr_top` has a new floorplan for routing (run
+top-flow-9, `runs/2026-12-24_top_route.rst`): the top's M6 straps continue the tiles' own so
+that no tile pin faces a strap, the channels between tiles carry only wires, the credit pool's
+`cb_` pins sit beside it in the middle of the spine, and the spine is 19.06 um wide, since the
+pool's wires, not its cells, size it. The top places with setup met at SS and stands at -0.4 ps
+after its clock tree, with hold repaired. TOP_ROUTE_STATUS The worst-offset drop sweep still
+fails (4.95% against 3% with the script's pessimistic load of the top's own cells, 3.69% at
+their measured power): where only one column of a rail's bumps lands on the 77 um die, the
+current runs up to 95 um along M9, and no more metal in M8 and M9 can bring that under 3%. The
+eight real tile positions pass at 2.04% at most. RTL freeze is not declared until the top's
+sign-off run has been read. Figures come from the runs named, recorded in `runs/`, at commit
+COMMIT_REF or later as stated there.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained throughput per port | at least 544 Gb/s | 544.0 Gb/s | bench `+test=workload` |
 | acknowledgment or replay after a flit's last word | at most 6 cycles | 5 (edge 5), every flit | bench assertion, all runs |
 | egress bus port to port | exactly 2 cycles | 2, every word | bench assertion, all runs |
-| setup at SS, 0.63 V, 100 C, 5% OCV, tile | slack at least 0 | +19.5 ps | tile-clean-1, sign-off |
-| hold at SS and FF, tile | slack at least 0 | +9.3 ps (FF) | tile-clean-1, sign-off |
-| setup and hold, top | slack at least 0 | setup -106.9 ps after the clock tree, hold repaired (open) | top-flow-4 |
-| tile outline | 1 : 2.5, long edges east and west, 52% | 54.27 x 135.54 um, 51.65% at the floorplan, 63.1% final | tile-clean-1 |
-| tile cells | planned 21,000 | 21,352 synthesized (`VC_COUNT` 6) | tile-clean-1 |
-| top cells | planned 16,000 | 15,805 synthesized, own logic; 37,048 placed with port buffers, taps aside | top-flow-1 |
-| top die | west channel, tile column, spine | 66.26 x 1,120.77 um, spine 8.53 um | top-place-3 |
-| SLVT share, each level | at most 35% of cells | 0% at both levels (LVT and RVT only) | tile-clean-1, top-flow-1 placed |
-| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile M1 to M6; top not routed | tile-clean-1 |
-| scan shift through every chain | pattern out after the chain length | tile 8 chains pass; top 8 chains pass on the placed netlist of top-place-2 | `make scan-shift` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, tile | slack at least 0 | +19.5 ps | tile-clean-2, sign-off |
+| hold at SS and FF, tile | slack at least 0 | +9.3 ps (FF) | tile-clean-2, sign-off |
+| setup and hold, top | slack at least 0 | TOP_TIMING | TOP_TIMING_RUN |
+| tile outline | 1 : 2.5, long edges east and west, 52% | 54.27 x 135.54 um, 51.65% at the floorplan, 63.1% final | tile-clean-2 |
+| tile cells | planned 21,000 | 21,352 synthesized (`VC_COUNT` 6) | tile-clean-2 |
+| top cells | planned 16,000 | 16,571 synthesized, own logic | top-flow-9 |
+| top die | west channel, tile column, spine | 76.79 x 1,108.62 um: west channel 3.46 um, channels between tiles 2.70 um, spine 19.06 um | top-flow-9 |
+| SLVT share, each level | at most 35% of cells | SLVT_SHARE | SLVT_RUN |
+| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | TOP_LAYERS | tile-clean-2, top-flow-9 |
+| scan shift through every chain | pattern out after the chain length | tile 8 chains pass; top 8 chains pass (SCAN_NETLIST) | `make scan-shift` |
 | no unknown control output after reset | four-state simulation | passes at 80 ns | `make reset-sim` |
-| static IR drop, tile's share at the workload's power | at most 1.25% per rail | 0.61% VDD, 0.59% VSS, from the tile's M6 pins | tile-clean-1, sign-off |
-| static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | 8.93% VDD, 8.10% VSS (fails); 2.67% and 2.45% at the eight real positions | `make drop-sweep` |
+| static IR drop, tile's share at the workload's power | at most 1.25% per rail | 0.61% VDD, 0.59% VSS, from the tile's M6 pins | tile-clean-2, sign-off |
+| static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | 4.95% VDD, 4.53% VSS (fails; 3.69% and 3.41% at the top's measured power); 1.88% and 2.04% at the eight real positions | `make drop-sweep` on top-flow-9 |
 | power-virus and workload toggle rates | recorded side by side | tile 0.324 and 0.199 toggles a net a cycle, 24.97 and 18.07 mW | `make toggle-rates` |
-| mutants | 26 of 30, 14 of 20 control | tile 28 and 18, top 29 and 15 | bench record |
+| mutants | 26 of 30, 14 of 20 control | tile 28 and 18, top 29 and 15 | sign-off runs of this session |
 | coverage, lines and branches | 90% | tile 100% and 99.3%, top 100% and 98.9% | bench record, CI |
-| flat timing across both levels | slack at least 0 | not run (no routed top) | |
-| sign-off at both levels | SIGNOFF PASS | tile PASS, top open | |
+| flat timing across both levels | slack at least 0 | FLAT_TIMING | |
+| sign-off at both levels | SIGNOFF PASS | tile PASS, top TOP_VERDICT | |
 
-The hot-spot maps of the drop sweep are in `runs/images/llr_tile_drop_*.png`, and the top's
-placed picture is `runs/images/llr_top_placed.png`.
+The hot-spot maps of the drop sweep are in `runs/images/llr_tile_drop_*.png` (grid of top-flow-9),
+and the top's placed picture is `runs/images/llr_top_flow9_placed.png` (north to the left:
+cells by kind, density of the top's own cells, and the global router's usage).
 
 ## Layout of the repository
 
