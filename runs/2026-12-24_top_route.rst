@@ -173,3 +173,27 @@ column's load at about 0.45 mA a micron and the M9 straps of one rail about 29 u
 the same layers cannot bring it to 3%. The maps in
 ``images/llr_tile_drop_worst_offset.png`` and ``images/llr_tile_drop_positions.png`` are from
 the default load (``make drop-sweep``).
+
+Global route of top-flow-9
+--------------------------
+
+The stock global route stage did not end: after each 30 rounds it took the non-default rule off
+one more clock net and routed again, as in top-flow-4, and its overflow stayed between 15,000
+and 27,000 (reports of every fifth round). About half of it lies in gcells over the tiles with
+no capacity: each tile pin sits 0.25 um inside the tile, which the abstract blocks on M1 to M6,
+so every connection to a tile pin counts one overflow that no round can remove. The stage now:
+
+* takes the non-default rules off the 208 clock nets that the tree builder gave them
+  (``flow/llr_top/pre_global_route.tcl``);
+* keeps the overflow after 15 rounds, in the first route and in the stage's incremental routes,
+  whose calls do not take the flow's arguments (the first attempt stopped there with GRT-0116);
+* skips the repair at global route (its incremental route ran over 16 minutes) and the antenna
+  repair (the kit has no antenna rules; after it the stage's parasitics estimate found no
+  routes, EST-0005).
+
+The route then ended in 5 minutes with 17,329 overflows: 10,082 in gcells over the tiles, 6,988
+in the spine around the pool (M3 10,159, M5 2,512, M2 2,750), and none in the west channel.
+Timing was not repaired at this stage; after the tree it stood at -0.4 ps. The top's chains,
+written from the clock-tree database, pass ``scripts/scan_shift.py`` (712 or 713 of the top's
+own flip-flops in each ``core_clk`` chain, 252 in the ``ring_clk`` chain), and no cell is SLVT
+(18.6% LVT, 81.4% RVT of 40,795 cells, taps and fill aside).

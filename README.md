@@ -24,13 +24,13 @@ top-flow-9, `runs/2026-12-24_top_route.rst`): the top's M6 straps continue the t
 that no tile pin faces a strap, the channels between tiles carry only wires, the credit pool's
 `cb_` pins sit beside it in the middle of the spine, and the spine is 19.06 um wide, since the
 pool's wires, not its cells, size it. The top places with setup met at SS and stands at -0.4 ps
-after its clock tree, with hold repaired. TOP_ROUTE_STATUS The worst-offset drop sweep still
+after its clock tree, with hold repaired. Its global route now keeps 17,329 gcell overflows, most at the tiles' pins, which the tile's abstract blocks, and hands them to the detailed router; the top's detailed route, GDS and whole sign-off run are open, and every check that needs them stands in `signoff/pending`. The worst-offset drop sweep still
 fails (4.95% against 3% with the script's pessimistic load of the top's own cells, 3.69% at
 their measured power): where only one column of a rail's bumps lands on the 77 um die, the
 current runs up to 95 um along M9, and no more metal in M8 and M9 can bring that under 3%. The
 eight real tile positions pass at 2.04% at most. RTL freeze is not declared until the top's
 sign-off run has been read. Figures come from the runs named, recorded in `runs/`, at commit
-COMMIT_REF or later as stated there.
+`48833c2` or later as stated there.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,22 +39,22 @@ COMMIT_REF or later as stated there.
 | egress bus port to port | exactly 2 cycles | 2, every word | bench assertion, all runs |
 | setup at SS, 0.63 V, 100 C, 5% OCV, tile | slack at least 0 | +19.5 ps | tile-clean-2, sign-off |
 | hold at SS and FF, tile | slack at least 0 | +9.3 ps (FF) | tile-clean-2, sign-off |
-| setup and hold, top | slack at least 0 | TOP_TIMING | TOP_TIMING_RUN |
+| setup and hold, top | slack at least 0 | setup met after placement, -0.4 ps after the clock tree, hold repaired (3,487 buffers); not routed | top-flow-9 |
 | tile outline | 1 : 2.5, long edges east and west, 52% | 54.27 x 135.54 um, 51.65% at the floorplan, 63.1% final | tile-clean-2 |
 | tile cells | planned 21,000 | 21,352 synthesized (`VC_COUNT` 6) | tile-clean-2 |
 | top cells | planned 16,000 | 16,571 synthesized, own logic | top-flow-9 |
 | top die | west channel, tile column, spine | 76.79 x 1,108.62 um: west channel 3.46 um, channels between tiles 2.70 um, spine 19.06 um | top-flow-9 |
-| SLVT share, each level | at most 35% of cells | SLVT_SHARE | SLVT_RUN |
-| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | TOP_LAYERS | tile-clean-2, top-flow-9 |
-| scan shift through every chain | pattern out after the chain length | tile 8 chains pass; top 8 chains pass (SCAN_NETLIST) | `make scan-shift` |
+| SLVT share, each level | at most 35% of cells | 0% at both levels (LVT and RVT only) | tile-clean-2, top-flow-9 after the tree |
+| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile M1 to M6; top M2 to M7 in the global route, not yet detail-routed | tile-clean-2, top-flow-9 |
+| scan shift through every chain | pattern out after the chain length | tile 8 chains pass; top 8 chains pass (on the clock-tree netlist of top-flow-9) | `make scan-shift` |
 | no unknown control output after reset | four-state simulation | passes at 80 ns | `make reset-sim` |
 | static IR drop, tile's share at the workload's power | at most 1.25% per rail | 0.61% VDD, 0.59% VSS, from the tile's M6 pins | tile-clean-2, sign-off |
 | static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | 4.95% VDD, 4.53% VSS (fails; 3.69% and 3.41% at the top's measured power); 1.88% and 2.04% at the eight real positions | `make drop-sweep` on top-flow-9 |
 | power-virus and workload toggle rates | recorded side by side | tile 0.324 and 0.199 toggles a net a cycle, 24.97 and 18.07 mW | `make toggle-rates` |
 | mutants | 26 of 30, 14 of 20 control | tile 28 and 18, top 29 and 15 | sign-off runs of this session |
 | coverage, lines and branches | 90% | tile 100% and 99.3%, top 100% and 98.9% | bench record, CI |
-| flat timing across both levels | slack at least 0 | FLAT_TIMING | |
-| sign-off at both levels | SIGNOFF PASS | tile PASS, top TOP_VERDICT | |
+| flat timing across both levels | slack at least 0 | not run (no routed top) | |
+| sign-off at both levels | SIGNOFF PASS | tile PASS, top open | |
 
 The hot-spot maps of the drop sweep are in `runs/images/llr_tile_drop_*.png` (grid of top-flow-9),
 and the top's placed picture is `runs/images/llr_top_flow9_placed.png` (north to the left:
