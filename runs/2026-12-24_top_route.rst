@@ -197,3 +197,13 @@ Timing was not repaired at this stage; after the tree it stood at -0.4 ps. The t
 written from the clock-tree database, pass ``scripts/scan_shift.py`` (712 or 713 of the top's
 own flip-flops in each ``core_clk`` chain, 252 in the ``ring_clk`` chain), and no cell is SLVT
 (18.6% LVT, 81.4% RVT of 40,795 cells, taps and fill aside).
+
+Detailed route of top-flow-9
+----------------------------
+
+The detailed router's first pass over the top (8 threads, 12 minutes) left 84,422 violations,
+most of them end-of-line keep-outs (M4 9,274, M6 8,377, M5 6,344, M7 5,769), shorts (M6 5,757,
+M3 5,132, M4 4,658) and cut spacing on V3 to V6. Where they lie has not been read yet: the
+tiles' edge pins on M4 and M6, 0.192 um apart, and the pool's part of the spine are the places
+that the global route marked. The run was still in its optimization passes when this was
+recorded, so the top has no routed database, GDS or sign-off run from it here.

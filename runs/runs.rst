@@ -232,12 +232,12 @@ the last column.
      - ``2026-12-24_top_route.rst``
    * - top-flow-9
      - top
-     - TOP9STAGE
+     - detailed route (84,422 violations after its first pass; running when recorded)
      - met (placed); -0.4 (after the tree)
      - 0 (placed)
      - repaired (3,487 buffers)
      - 13,635
-     - TOP9DRC
+     - not run
      - 16,571 own
      - --
      - ``2026-12-24_top_route.rst``
