@@ -88,8 +88,12 @@ the same way and add rows here.
        and the share starts at 1.5% for each level (1.25% at the virus run's power), to be moved
        after the first measured pass. The sweep covers the eight tile positions and offsets in
        steps of at most 5 um. The bump array stays as required, and the grid is designed to meet
-       it.
+       it. Measured so far: M8 and M9 straps widened to 2 and 3 um bring the worst offset from
+       8.93% to 4.95% (3.69% at the top's measured power) and the real positions to 2.04% at
+       most; where one bump column of a rail lands on the 77 um die, M9 alone costs about 4%,
+       so this finding stays open until the bump plan or the die width changes.
      - the first full pass's drop at both levels and the worst-offset sweep, with hot-spot maps
+       (``make drop-sweep``; the top routing record)
    * - 9
      - The west third of the tile was to hold the input register, the whole CRC fold with its
        term registers, and egress stage 2, about 73% density before taps, clock tree and repair.
