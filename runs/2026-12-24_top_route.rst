@@ -206,4 +206,8 @@ most of them end-of-line keep-outs (M4 9,274, M6 8,377, M5 6,344, M7 5,769), sho
 M3 5,132, M4 4,658) and cut spacing on V3 to V6. Where they lie has not been read yet: the
 tiles' edge pins on M4 and M6, 0.192 um apart, and the pool's part of the spine are the places
 that the global route marked. The run was still in its optimization passes when this was
-recorded, so the top has no routed database, GDS or sign-off run from it here.
+recorded, so the top has no routed database, GDS or sign-off run from it here. Its first
+optimization passes, about 11 minutes each, left 43,761, 33,639, 22,057 and 18,984 violations
+(after the fourth: shorts on M6 2,050, M3 1,667, M4 941; end-of-line keep-outs on M4 2,512 and
+M5 2,210). At that rate the route would need many more passes; the cause of the violations has
+to be found from their positions before the next run, not waited out.

@@ -232,7 +232,7 @@ the last column.
      - ``2026-12-24_top_route.rst``
    * - top-flow-9
      - top
-     - detailed route (84,422 violations after its first pass; running when recorded)
+     - detailed route (84,422 violations after its first pass, 18,984 after four optimization passes; running when recorded)
      - met (placed); -0.4 (after the tree)
      - 0 (placed)
      - repaired (3,487 buffers)

@@ -24,7 +24,7 @@ top-flow-9, `runs/2026-12-24_top_route.rst`): the top's M6 straps continue the t
 that no tile pin faces a strap, the channels between tiles carry only wires, the credit pool's
 `cb_` pins sit beside it in the middle of the spine, and the spine is 19.06 um wide, since the
 pool's wires, not its cells, size it. The top places with setup met at SS and stands at -0.4 ps
-after its clock tree, with hold repaired. Its global route now keeps 17,329 gcell overflows, most at the tiles' pins, which the tile's abstract blocks, and hands them to the detailed router; the top's detailed route, GDS and whole sign-off run are open, and every check that needs them stands in `signoff/pending`. The worst-offset drop sweep still
+after its clock tree, with hold repaired. Its global route now keeps 17,329 gcell overflows, most at the tiles' pins, which the tile's abstract blocks, and hands them to the detailed router, which had 18,984 violations left after four optimization passes; the top's detailed route, GDS and whole sign-off run are open, and every check that needs them stands in `signoff/pending`. The worst-offset drop sweep still
 fails (4.95% against 3% with the script's pessimistic load of the top's own cells, 3.69% at
 their measured power): where only one column of a rail's bumps lands on the 77 um die, the
 current runs up to 95 um along M9, and no more metal in M8 and M9 can bring that under 3%. The
@@ -45,7 +45,7 @@ sign-off run has been read. Figures come from the runs named, recorded in `runs/
 | top cells | planned 16,000 | 16,571 synthesized, own logic | top-flow-9 |
 | top die | west channel, tile column, spine | 76.79 x 1,108.62 um: west channel 3.46 um, channels between tiles 2.70 um, spine 19.06 um | top-flow-9 |
 | SLVT share, each level | at most 35% of cells | 0% at both levels (LVT and RVT only) | tile-clean-2, top-flow-9 after the tree |
-| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile M1 to M6; top M2 to M7 in the global route, not yet detail-routed | tile-clean-2, top-flow-9 |
+| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile M1 to M6; top M2 to M7 in the global route, detailed route open (18,984 violations after four passes) | tile-clean-2, top-flow-9 |
 | scan shift through every chain | pattern out after the chain length | tile 8 chains pass; top 8 chains pass (on the clock-tree netlist of top-flow-9) | `make scan-shift` |
 | no unknown control output after reset | four-state simulation | passes at 80 ns | `make reset-sim` |
 | static IR drop, tile's share at the workload's power | at most 1.25% per rail | 0.61% VDD, 0.59% VSS, from the tile's M6 pins | tile-clean-2, sign-off |
