@@ -60,21 +60,31 @@ tile:
 	$(TILE_FLOW) finish
 	$(MAKE) --no-print-directory tile-views
 
+# The abstract keeps the tile's real shapes in a band of this depth along its edges (abstract.py); the pins lie
+# 0.25 um deep and the tile's cells start 1.08 um in.
+TILE_ABSTRACT_BAND := 1.0
+tile_abstract = ABSTRACT_ODB=$(TILE_RESULTS)/$(1).odb ABSTRACT_LEF_IN=$(TILE_RESULTS)/llr_tile_stock.lef \
+  ABSTRACT_LEF_OUT=$(TILE_RESULTS)/llr_tile.lef ABSTRACT_BAND=$(TILE_ABSTRACT_BAND) \
+  openroad -no_splash -no_init -exit -python $(ROOT)/flow/llr_tile/abstract.py
+
 # LEF abstract and a Liberty view for each corner, from the final database
 tile-views:
-	rm -f $(TILE_RESULTS)/llr_tile.lef $(TILE_RESULTS)/llr_tile_*.lib
+	rm -f $(TILE_RESULTS)/llr_tile.lef $(TILE_RESULTS)/llr_tile_stock.lef $(TILE_RESULTS)/llr_tile_*.lib
 	for corner in $(TILE_CORNERS); do \
 	  $(TILE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/llr_tile/views.tcl VIEW_CORNER=$$corner \
 	    RUN_LOG_NAME_STEM=views_$$corner && test -s $(TILE_RESULTS)/llr_tile_$$corner.lib || exit 1; \
 	done
+	$(call tile_abstract,6_final)
 	test -s $(TILE_RESULTS)/llr_tile.lef
 
 # early views of the placed tile, so that the top can be synthesized in ci
 tile-views-placed:
+	rm -f $(TILE_RESULTS)/llr_tile.lef $(TILE_RESULTS)/llr_tile_stock.lef
 	for corner in $(TILE_CORNERS); do \
 	  $(TILE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/llr_tile/views.tcl VIEW_CORNER=$$corner VIEW_STAGE=3_place \
 	    RUN_LOG_NAME_STEM=views_placed_$$corner && test -s $(TILE_RESULTS)/llr_tile_$$corner.lib || exit 1; \
 	done
+	$(call tile_abstract,3_place)
 	test -s $(TILE_RESULTS)/llr_tile.lef
 
 # top

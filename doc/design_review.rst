@@ -226,3 +226,17 @@ the same way and add rows here.
        its VC before the pool's input register, repayments are counted by a balanced tree, and
        the spine is sized for three times its cells (19.1 um). The pool's function is unchanged.
      - top-flow-7 to top-flow-9 in the top routing record, the bench, and the top's sign-off run
+   * - 24
+     - Found in the top's detailed route. The tile's abstract, written by OpenROAD with every
+       used layer blocked over the whole tile, also covers the tile's pins. The top's global
+       router finds no capacity in the gcell of any tile pin, so each of the 18,650 connections
+       to a tile counts as overflow and the route never converges (17,329 overflows after 96
+       minutes in top-flow-9); its guides then cross the tiles, and 65% of the detailed router's
+       violations after its second pass lay inside tiles, with another 16% at their edges.
+     - high
+     - ``flow/llr_tile/abstract.py`` rewrites the abstract: the interior stays blocked on M1 to
+       M6, and a band of 1.0 um along each edge (the pins lie 0.25 um deep, the cells start
+       1.08 um in) holds the tile's real shapes, each net's shapes joining its pin. The top's
+       global route then ended in under 5 minutes with overflow only around the credit pool.
+     - top-flow-10 and top-flow-11 in the top detailed-route record, and the top's routing, DRC
+       and LVS in its sign-off run

@@ -123,7 +123,9 @@ Hand-off views
      - layout for chip assembly
    * - LEF
      - tile abstract
-     - pins and blockages of the hardened tile
+     - pins and blockages of the hardened tile: M1 to M6 blocked inside, and along each
+       edge a band of 1.0 um that shows the tile's real shapes, each net's shapes as part of
+       its pin (``flow/llr_tile/abstract.py``)
    * - Liberty
      - tile and top
      - one file for each corner (SS, TT, FF), each written in a separate session so that

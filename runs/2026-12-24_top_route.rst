@@ -211,3 +211,80 @@ optimization passes, about 11 minutes each, left 43,761, 33,639, 22,057 and 18,9
 (after the fourth: shorts on M6 2,050, M3 1,667, M4 941; end-of-line keep-outs on M4 2,512 and
 M5 2,210). At that rate the route would need many more passes; the cause of the violations has
 to be found from their positions before the next run, not waited out.
+
+Where the violations of top-flow-9 lay
+--------------------------------------
+
+The detailed route of top-flow-9 was run again from its global route for two passes with a
+report after each (8 threads, 13 minutes a pass). Of the violations in the report after the
+second pass, sorted by where each one's centre lies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - violations
+     - layers
+   * - inside a tile, over 1 um from its edge
+     - 15,766 (65%)
+     - M6 4,401, M5 3,519, M4 2,945, M7 1,678, V6 1,486
+   * - within 1 um of a tile's edge
+     - 3,957 (16%)
+     - M4 2,329, M3 981, M2 580
+   * - spine
+     - 4,658 (19%)
+     - M3 1,462, M4 944, V3 683, M2 611
+   * - west channel and channels between tiles
+     - 10
+     -
+
+The top had routed its own wires across the tiles on M4 to M6 and shorted them to the tiles'
+blockages: the global router's guides ran through the tiles, since every tile pin already
+counted as overflow, and the detailed router follows its guides. The tile's abstract, as
+OpenROAD writes it with ``-bloat_occupied_layers``, blocks each used layer over the whole tile,
+pins included, so the gcell of each tile pin has no capacity.
+
+top-flow-10: the tile's abstract open along its edges
+-----------------------------------------------------
+
+``flow/llr_tile/abstract.py`` rewrites the abstract from the routed tile: M1 to M6 stay blocked
+inside, and a band of 1.0 um along each edge holds the tile's real shapes. In the band the
+tile has only its pins' own wires (11,694 shapes of 2,406 pin nets, joined to their pins) and
+their vias (3,094 cuts, kept as blockages); its cells start 1.08 um in and its straps end there.
+top-flow-10 is top-flow-9 with that abstract and with the pins that face no tile pin (the
+``cb_`` returns and the ring and scan pins of the spine) moved onto their layers' tracks, where
+top-flow-9's router found no track through 153 of them (DRT-0421, DRT-0422).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-flow-9
+     - top-flow-10
+   * - global route, time
+     - 96 minutes
+     - 4 minutes 39 seconds
+   * - global route, overflow
+     - 17,329
+     - 10,689 (M3 5,866, M5 2,116, M2 1,339)
+   * - detailed route, violations after the first pass
+     - 84,422
+     - 43,427
+   * - detailed route, violations in the report after the second pass
+     - 24,391
+     - 17,105, of which 16,618 between y = 500 and 600 um
+   * - worst setup after the tree and repair (SS)
+     - -0.4 ps
+     - -1.3 ps (``gen_tile[7].u_tile/egr_in_valid``)
+
+All of top-flow-10's overflow lay between y = 530 and 575 um: in the spine, where vertical
+demand stood up to 16% over the tracks in every gcell across its width, and over tiles 3 and 4
+beside it, where the router had sent the rest. Elsewhere the column, the channels and the band
+at the tiles' edges had none. Its detailed route was stopped after the first pass.
+
+top-flow-11 widened the spine (``SPINE_GROWTH`` 3.4: 21.44 um, die 79.16 x 1,108.62 um) and
+packed the pool's flops at 30% of their rows instead of 50%. Its global route kept 1,185
+overflows (M3 540, M5 428, M7 162), again only between y = 530 and 575 um. There the spine's
+cells filled 64% of the area (7,277 cells, 956 um2 in 70 um of spine), at the placer's target
+density of 0.62, while the spine's average is about 20%; after the tree it stood at -5.1 ps
+(``gen_tile[5].u_tile/egr_in_valid``) with 4,823 hold buffers.

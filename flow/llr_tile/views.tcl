@@ -18,6 +18,7 @@ if {$stage eq "6_final"} {
 }
 
 write_timing_model -library_name llr_tile_$corner -cell_name llr_tile $results/llr_tile_$corner.lib
+# The stock abstract blocks each used layer over the whole tile; abstract.py opens a band along its edges.
 if {$corner eq "typ"} {
-  write_abstract_lef -bloat_occupied_layers $results/llr_tile.lef
+  write_abstract_lef -bloat_occupied_layers $results/llr_tile_stock.lef
 }

@@ -11,6 +11,8 @@ export NUM_CORES = 4
 export TILE_VIEWS ?= $(WORK_HOME)/results/asap7/llr_tile/base
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/llr_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/llr_tile_slow.lib
+# the tile's layout is merged into the top's GDS
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
 
 # synthesis, with the tile as a black box
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/llr_pkg.sv \
@@ -49,13 +51,16 @@ export SPINE_MIN = 4
 # The spine's cells are tripled when it is sized. At 1.3 the credit pool's bands in the middle filled 80% of an
 # 8.6 um spine, its logic spilled into the west channel, and its wires overflowed the spine's vertical tracks and
 # crossed the tiles (top-flow-7). At 2.0 (13.1 um) the pool's nets still overflowed M3 over 150 um of spine
-# (top-flow-8); at 3.0 (19.1 um) the placed overflow fell from 75,745 to 13,635 (top-flow-9).
-export SPINE_GROWTH = 3.0
+# (top-flow-8); at 3.0 (19.1 um) the placed overflow fell from 75,745 to 13,635 (top-flow-9). With the tile's
+# abstract open along its edges (top-flow-10), the global route's only overflow was in the 45 um of spine around the
+# pool, up to 16% over the vertical tracks there, so the spine grows to 3.4 and the pool's flops are spread thinner.
+export SPINE_GROWTH = 3.4
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1.4
 export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/post_tapcell.tcl
-export POOL_CLUSTER_DENSITY = 0.5
+# the pool's state flops take this share of the rows that they are packed in (0.5 up to top-flow-10)
+export POOL_CLUSTER_DENSITY = 0.3
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # bumps
@@ -75,7 +80,9 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 
 # placement
 # The placer's congestion estimate counts the tiles' area as overflow, so routability mode only inflates the spine.
-export PLACE_DENSITY = 0.62
+# The spine's average density is about 20%, so the target only bounds the credit pool's logic: at 0.62 it filled the
+# 70 um of spine around the die's middle to 64%, and the only global-route overflow left was there (top-flow-11).
+export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_detail_place.tcl

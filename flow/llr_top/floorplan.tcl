@@ -198,6 +198,22 @@ proc cb_slot {name} {
   return [expr {$::cb_first + $::cb_pitch * [lsearch -exact $::cb_names $name]}]
 }
 
+# The detailed router reaches a pin only along a track through its centre (DRT-0422 otherwise), so pins that do not
+# face a tile pin take the nearest track of their layer.
+proc snap_to_track {layer_name axis coord} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set coords [expr {$axis eq "y" ? [$grid getGridY] : [$grid getGridX]}]
+  set target [expr {round($coord * $::dbu)}]
+  set best [lindex $coords 0]
+  foreach track $coords {
+    if {abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  return [expr {$best / double($::dbu)}]
+}
+
 set pin_depth 0.25
 set placed 0
 foreach bterm [$block getBTerms] {
@@ -209,10 +225,10 @@ foreach bterm [$block getBTerms] {
   set base [regsub {\[\d+\]$} $name ""]
   if {$side in {north south} && ([string match ring_* $name] || [string match scan_out* $name])} {
     set layer M5
-    set x [spine_slot $side $name]
+    set x [snap_to_track M5 x [spine_slot $side $name]]
   } elseif {[string match cb_* $name]} {
     set layer M4
-    set y [cb_slot $name]
+    set y [snap_to_track M4 y [cb_slot $name]]
   } else {
     lassign [tile_pin $name [dict get $widths $base]] index pin_name
     lassign [pin_box [dict get $tiles $index] $pin_name] layer x y
