@@ -127,9 +127,10 @@ Hand-off views
        edge a band of 1.0 um that shows the tile's real shapes, each net's shapes as part of
        its pin (``flow/llr_tile/abstract.py``)
    * - Liberty
-     - tile and top
+     - tile
      - one file for each corner (SS, TT, FF), each written in a separate session so that
-       the fast view does not take the slow corner's delays
+       the fast view does not take the slow corner's delays; the top's own Liberty and LEF are
+       not built yet
    * - netlists
      - tile and top
      - Verilog, with scan stitched

@@ -288,3 +288,16 @@ overflows (M3 540, M5 428, M7 162), again only between y = 530 and 575 um. There
 cells filled 64% of the area (7,277 cells, 956 um2 in 70 um of spine), at the placer's target
 density of 0.62, while the spine's average is about 20%; after the tree it stood at -5.1 ps
 (``gen_tile[5].u_tile/egr_in_valid``) with 4,823 hold buffers.
+
+top-flow-12 lowered the placer's target density from 0.62 to 0.45 to spread the pool's logic.
+The spine around the pool still held 54% (5,932 cells, 812 um2 in the same 70 um), and the
+global route kept 2,385 overflows (M3 1,322, M5 741), again all between y = 530 and 575 um and
+evenly across the spine's width. Counting the nets of top-flow-12 whose pins lie on both sides
+of the die's middle (y = 554.3 um) and which reach the spine gives 880, nearly all of them the
+pool's own (608 with only synthesized names, 124 between the VC state registers, the rest
+between the VC state, the free counts and the decoded returns), against about 1,000 vertical
+tracks (M3, M5 and M7, power straps aside) across a 21.4 um spine. The pool is cut across its
+middle by that many nets however it is spread along the spine, so only a wider spine adds
+tracks there. The detailed route of top-flow-11, run on meanwhile (8 threads), left 13,836
+violations after its first pass, 3,761 after its second and 3,427 after its third, 3,221 of
+them between y = 500 and 600 um.

@@ -52,9 +52,10 @@ export SPINE_MIN = 4
 # 8.6 um spine, its logic spilled into the west channel, and its wires overflowed the spine's vertical tracks and
 # crossed the tiles (top-flow-7). At 2.0 (13.1 um) the pool's nets still overflowed M3 over 150 um of spine
 # (top-flow-8); at 3.0 (19.1 um) the placed overflow fell from 75,745 to 13,635 (top-flow-9). With the tile's
-# abstract open along its edges (top-flow-10), the global route's only overflow was in the 45 um of spine around the
-# pool, up to 16% over the vertical tracks there, so the spine grows to 3.4 and the pool's flops are spread thinner.
-export SPINE_GROWTH = 3.4
+# abstract open along its edges (top-flow-10), the only global-route overflow left was in the 45 um of spine around
+# the pool: about 880 of the pool's nets cross its middle, against about 1,000 vertical tracks in a 21.4 um spine
+# (3.4, top-flow-11 and 12), so the spine is sized for about 25% more tracks.
+export SPINE_GROWTH = 4.2
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1.4
@@ -80,9 +81,8 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 
 # placement
 # The placer's congestion estimate counts the tiles' area as overflow, so routability mode only inflates the spine.
-# The spine's average density is about 20%, so the target only bounds the credit pool's logic: at 0.62 it filled the
-# 70 um of spine around the die's middle to 64%, and the only global-route overflow left was there (top-flow-11).
-export PLACE_DENSITY = 0.45
+# A lower target (0.45, top-flow-12) stretched the pool along the spine and raised its overflow from 1,185 to 2,385.
+export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_detail_place.tcl
