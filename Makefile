@@ -17,7 +17,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/llr_top/config.mk
 SIGNOFF = signoff run
 
 .PHONY: all ci model model-python bench coverage mutants early floorplan-check \
-        tile-synth tile-place tile tile-views tile-views-placed top-synth top-place top top-flow handoff signoff \
+        tile-synth tile-place tile tile-views tile-views-placed top-synth top-place top top-flow top-eco top-eco-timing handoff signoff \
         scan-shift reset-sim own-checks drop-sweep toggle-rates clean
 
 all: tile top
@@ -101,7 +101,21 @@ top: tile
 # the top alone, on the tile's views as they stand
 top-flow:
 	$(TOP_FLOW) finish
+	$(MAKE) --no-print-directory top-eco top-eco-timing
 	cp $(TOP_RESULTS)/llr_top_bumps.toml signoff/llr_top_bumps.toml
+
+# scripted ECO on the routed top: port net names and the supplies of dont-touch cells (eco_names.tcl)
+top-eco:
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/llr_top/eco_names.tcl RUN_LOG_NAME_STEM=eco_names
+
+# scripted ECO on the routed top: hold, slew and setup repair on sign-off's own parasitics (eco_timing.tcl), then
+# the GDS again
+ECO_PARASITICS := build/signoff/top_eco_parasitics
+top-eco-timing:
+	$(SIGNOFF) signoff/llr_top.toml --only parasitics --out $(ECO_PARASITICS)
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/llr_top/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
+	  ECO_SPEF_DIR=$(ROOT)/$(ECO_PARASITICS)/parasitics ECO_HOLD_MARGIN=8 ECO_MAX_SLEW=320
+	$(TOP_FLOW) do-gds
 
 # checks on the placed design
 

@@ -6,9 +6,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Scan shift is off in functional operation, and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]
 
-# VC numbers are four bits wide, and with eight VCs each tile ties bit 3 of its credit VC low. The tile's timing
-# view has no arc for a tied output, so the constant is stated here.
+# VC numbers are four bits wide, and with at most eight VCs each tile ties bit 3 of its credit VC and of its pool
+# request's VC low. The tile's timing view has no arc for a tied output, so the constant is stated here.
 set_case_analysis 0 [get_pins {gen_tile[*].u_tile/tx_credit_vc[3]}]
+set_case_analysis 0 [get_pins {gen_tile[*].u_tile/pool_req_vc[3]}]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

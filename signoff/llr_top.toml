@@ -2,10 +2,14 @@ include = ["signoff/llr_top.limits.toml", "signoff/llr_top_bumps.toml"]
 design = "designs/llr_top.json"
 patience = 8
 
+# the flow's work folder; -D top_work=... checks a trial run's top beside the tile of build/flow
+[vars]
+top_work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/llr_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/llr_top/base/6_final.odb"
-gds = "build/flow/results/asap7/llr_top/base/6_final.gds"
+synth = "$top_work/results/asap7/llr_top/base/1_2_yosys.v"
+odb = "$top_work/results/asap7/llr_top/base/6_final.odb"
+gds = "$top_work/results/asap7/llr_top/base/6_final.gds"
 
 [[macro]]
 name = "llr_tile"
@@ -20,6 +24,44 @@ sdc = ["constraints/llr_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/llr_top_shift.sdc"]
+
+# crossings between core_clk and ring_clk and the asynchronous resets, the same ring node as in
+# each tile
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req", "u_ring_node.ack"]
+reason = "request into core_clk and acknowledge into ring_clk, three flip-flops each"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_sync.chain"]
+modes = ["func"]
+reason = "the core reset port enters core_clk only through its three-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_sync.chain"]
+modes = ["func"]
+reason = "the ring reset port enters ring_clk only through its three-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_pool_reset_pipe.stage"]
+to = ["u_ring_node.u_core_reset_sync.chain"]
+modes = ["func"]
+reason = "the pool's registered core reset enters ring_clk through the ring node's own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.reg_addr", "u_ring_node.reg_write", "u_ring_node.reg_wdata"]
+reason = "the held request is stable while the synchronized request strobes the core-side access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_data", "u_ring_node.read_status"]
+reason = "the core-side answer is stable while the synchronized acknowledge loads it into ring_clk"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -30,6 +30,9 @@ proc trunk_buffer {input y} {
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
+  # global_connect passes dont-touch cells by, so the supplies are tied here
+  [$inst findITerm VDD] connect [$trunk_block findNet VDD]
+  [$inst findITerm VSS] connect [$trunk_block findNet VSS]
   $inst setLocation [expr {$trunk_x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight] / 2}]
   $inst setPlacementStatus PLACED
   $inst setDoNotTouch true

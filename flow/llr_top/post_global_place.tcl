@@ -31,14 +31,21 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$added"]
-  set port_net [odb::dbNet_create $block "port_buffered_$added"]
-  $bterm connect $port_net
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  # The port keeps its net, and with it its name, which the written netlist gives the port; the cells on it move to
+  # an inner net. (Moved the other way, the netlist named the inner net as the port: a loop and two drivers.)
+  set inner_net [odb::dbNet_create $block "port_buffered_$added"]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$box xMin]))}]
