@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
 # $PYTHON_EXE flow/llr_tile/routed_picture.py 6_final.gds asap7.lyp PICTURE.png
+import os
 import sys
 
 import klayout.lay as lay
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from layer_view import show_metals  # noqa: E402
 
 WIDTH = 320
 COLORS = {"M4": 0x3070ff, "M5": 0xe05030, "M6": 0x40d090}
@@ -19,17 +23,8 @@ def main():
     view.max_hier()
 
     # M4 to M6 only, so the wiring stays readable at this size
-    layers = view.begin_layers()
-    while not layers.at_end():
-        node = layers.current().dup()
-        words = node.name.split()
-        node.visible = len(words) >= 5 and words[3] in COLORS and words[4] == "drawing"
-        if node.visible:
-            node.fill_color = COLORS[words[3]]
-            node.frame_color = COLORS[words[3]]
-            node.dither_pattern = 0
-        view.set_layer_properties(layers, node)
-        layers.next()
+    if show_metals(view, COLORS) == 0:
+        sys.exit("routed_picture: no M4 to M6 drawing layer in the layer properties")
 
     outline = view.cellview(0).cell.dbbox()
     view.zoom_box(outline)

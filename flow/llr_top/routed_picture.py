@@ -2,10 +2,14 @@
 # $PYTHON_EXE flow/llr_top/routed_picture.py 6_final.gds asap7.lyp PICTURE.png Y_LOW Y_HIGH
 # The top's own wires on M2 to M7 in one band of the die's height, with the tiles' outlines but
 # not their insides, north at the top.
+import os
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+from layer_view import show_metals  # noqa: E402
 
 WIDTH = 560
 COLORS = {"M2": 0x6080a0, "M3": 0xc0a040, "M4": 0x3070ff, "M5": 0xe05030, "M6": 0x40d090, "M7": 0xd060d0}
@@ -23,20 +27,7 @@ def main():
     view.min_hier_levels = 0
     view.max_hier_levels = 1
 
-    layers = view.begin_layers()
-    shown = 0
-    while not layers.at_end():
-        node = layers.current().dup()
-        words = node.name.split()
-        node.visible = len(words) >= 5 and words[3] in COLORS and words[4] == "drawing"
-        if node.visible:
-            node.fill_color = COLORS[words[3]]
-            node.frame_color = COLORS[words[3]]
-            node.dither_pattern = 0
-            shown += 1
-        view.set_layer_properties(layers, node)
-        layers.next()
-    if shown == 0:
+    if show_metals(view, COLORS) == 0:
         sys.exit("routed_picture: no M2 to M7 drawing layer in the layer properties")
 
     outline = view.cellview(0).cell.dbbox()
