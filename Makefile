@@ -101,7 +101,7 @@ top: tile
 # the top alone, on the tile's views as they stand
 top-flow:
 	$(TOP_FLOW) finish
-	$(MAKE) --no-print-directory top-eco top-eco-timing
+	$(MAKE) --no-print-directory top-eco
 	cp $(TOP_RESULTS)/llr_top_bumps.toml signoff/llr_top_bumps.toml
 
 # scripted ECO on the routed top: port net names and the supplies of dont-touch cells (eco_names.tcl)
@@ -109,7 +109,7 @@ top-eco:
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/llr_top/eco_names.tcl RUN_LOG_NAME_STEM=eco_names
 
 # scripted ECO on the routed top: hold, slew and setup repair on sign-off's own parasitics (eco_timing.tcl), then
-# the GDS again
+# the GDS again. Not yet part of top-flow: its one run (on top-flow-13) has no sign-off run of its own.
 ECO_PARASITICS := build/signoff/top_eco_parasitics
 top-eco-timing:
 	$(SIGNOFF) signoff/llr_top.toml --only parasitics --out $(ECO_PARASITICS)

@@ -55,15 +55,22 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_outside -max 1600 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 
-# asynchronous inputs
-# The resets are asynchronous at the top and enter through synchronizers, so each is bounded to one period of its own clock and has no hold check.
+# asynchronous inputs: the resets are asynchronous at the top and enter through synchronizers,
+# so each is bounded to one period of its own clock and has no hold check.
+# the core reset, bounded to one core_clk period
 set_max_delay 941.176 -ignore_clock_latency -from [get_ports core_rst_n]
+# the ring reset, bounded to one ring_clk period
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# an asynchronous reset has no hold relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# clock crossings
-# core_clk and ring_clk are asynchronous and meet only in handshakes behind synchronizers, so each crossing is bounded to one core_clk period and has no hold check.
+# clock crossings: core_clk and ring_clk are asynchronous and meet only in handshakes behind
+# synchronizers, so each crossing is bounded to one core_clk period and has no hold check.
+# core_clk into ring_clk, bounded to one core_clk period
 set_max_delay 941.176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# the other way, ring_clk into core_clk, with the same bound
 set_max_delay 941.176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# a crossing has no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# the same, from ring_clk to core_clk
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

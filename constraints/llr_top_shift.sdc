@@ -45,14 +45,20 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
 
-# asynchronous inputs
-# The resets are asynchronous at the top and enter through synchronizers, so each is bounded to one shift period and has no hold check.
+# asynchronous inputs: the resets are asynchronous at the top and enter through synchronizers,
+# so each is bounded to one shift period and has no hold check.
+# both resets, bounded to one shift period
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# an asynchronous reset has no hold relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# clock crossings
-# core_clk and ring_clk stay asynchronous in shift and no chain crosses between them, so each crossing is bounded to one shift period and has no hold check.
+# clock crossings: core_clk and ring_clk stay asynchronous in shift and no chain crosses between
+# them, so each crossing is bounded to one shift period and has no hold check.
+# core_clk into ring_clk, bounded to one shift period
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# the other way, ring_clk into core_clk, with the same bound
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# a crossing has no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# the same, from ring_clk to core_clk
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

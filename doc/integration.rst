@@ -29,7 +29,7 @@ of all eight ports sit together in the middle of the east edge, beside the credi
    * - south
      - ``ring_out_``, ``scan_out``
 
-The outline of the current floorplan is 76.79 um by 1,108.62 um (run top-flow-9), planned at
+The outline of the current floorplan is 83.97 um by 1,108.62 um (run top-flow-13), planned at
 about 70 um by 1,120 um; it may still change before the top is signed off. The block routes signals on M1 to M7 and owns a power mesh on M8 and M9 over its
 whole area, so no chip wiring crosses it. Each port has its own buffer at the pin, and the
 budgets at the pins assume a ``BUFx4`` driver and a 5 fF load.
@@ -110,7 +110,7 @@ flip-flops for a ``core_clk`` chain, and the stitched lengths are to be measured
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the signed-off databases into ``build/handoff/``.
+``make handoff`` builds the views from the final databases and their sign-off runs into ``build/handoff/`` (built from tile-clean-2 and top-flow-13; the top is not signed off).
 
 .. list-table::
    :header-rows: 1

@@ -301,3 +301,124 @@ middle by that many nets however it is spread along the spine, so only a wider s
 tracks there. The detailed route of top-flow-11, run on meanwhile (8 threads), left 13,836
 violations after its first pass, 3,761 after its second and 3,427 after its third, 3,221 of
 them between y = 500 and 600 um.
+
+top-flow-11's detailed route went on to 495 violations after its fourth pass, 108 after its
+fifth and 29 after its twelfth (2 minutes a pass by then). Of those 29, 22 were shorts of the
+top's own wires that its guides had sent across tiles 3 and 4 beside the pool (the global
+route's overflow), and 7, one a tile, were end-of-line keep-outs between two of the tile's pins
+on neighbouring M6 tracks (``egr_in_data[54]`` and ``[55]``), whose wires the abstract cuts at
+the band's inner edge, so that both seem to end there side by side. The tile does not end them
+there. It was stopped after the twelfth pass.
+
+top-flow-13 sizes the spine for 4.2 times its cells (26.24 um, die 83.97 x 1,108.62 um) with the
+placer's target back at 0.62. Its global route has **no overflow** (M2 to M7 at 25%, 22%, 26%,
+7%, 5% and 4% of their tracks). After the tree it stands at -21.5 ps (TNS -125.6 ps), on eight
+endpoints only, each tile's ``egr_in_valid``; the next worst endpoint has +3.2 ps. The input's
+external delay is counted from the mean clock arrival of the top's registers (700 ps at SS
+here, 684 ps in top-flow-11), and each tile's clock pin is tapped from the trunk at the last
+buffer early enough for the tile's flip-flops to be clocked no later than the top's registers
+beside it, so the tile's flip-flops can be up to one trunk stage (about 35 ps) earlier than
+that reference. The input's own path in the top is its port, its buffer and the 26 um across
+the spine (41 ps).
+
+top-flow-14 kept each tile pin's wires whole in the abstract instead of cutting them at the
+band's edge. The global router then put some pins' positions on those wires inside the tile,
+and its route kept 9,902 overflows, all over the tiles (M4 3,615, M6 2,513). It was stopped at
+global route, and the abstract cuts the wires at the band's edge again.
+
+Detailed route, ECO and GDS of top-flow-13
+------------------------------------------
+
+The detailed route of top-flow-13 (8 threads, 56 minutes, 26.5 GB at its peak) went from
+10,435 violations after its first pass to 2,040, 1,517, 87, 32 and 27, to 10 after its ninth
+and 8 after its eighteenth, and ended at 8 after its 64 passes: one in each tile, the
+end-of-line keep-out between ``egr_in_data[54]`` and ``[55]`` that the abstract's cut makes
+(above). The tile's layout has both wires running on, so the GDS does not have them. The routed
+top has 493,140 um of wire and 390,914 vias; the design area with the eight tiles is
+64,231 um2 (69% of the core), of which the top's own cells take 5,385 um2. The fill stage, the
+final report and the GDS merge with the tile's layout took 6 minutes.
+
+The first sign-off run on it failed ``structure``, ``equiv``, ``power`` and ``ir`` on eight
+combinational loops through the tiles: the eight constant ``tx_credit_vc`` outputs (bit 3 of
+each port's VC), whose buffers ``flow/llr_top/post_global_place.tcl`` had added by moving the
+port onto a new net, so that the written netlist gave the tile's side the port's name. It also
+found 156 supply pins on no net, those of the clock trunks' buffers, which are marked
+dont-touch, so ``global_connect`` passes them by. That run was stopped. The scripted stage
+``flow/llr_top/eco_names.tcl`` (``make top-eco``) puts each port's name back on its own net and
+ties those pins, with no change to the layout, and the two scripts now do both when they add the
+cells. ``gen_tile[*].u_tile/pool_req_vc[3]``, tied low in the tile like ``tx_credit_vc[3]``,
+now has its constant stated in the top's SDC, and the top's configuration lists the ring node's
+crossings and the reset synchronizers as the tile's does.
+
+The picture ``images/llr_top_routed_pool.png`` shows the top's own wires between y = 480 and
+630 um from the GDS (``flow/llr_top/routed_picture.py``; M2 grey, M3 ochre, M4 blue, M5 red,
+M6 green, M7 violet; cells and via arrays as outlines): tiles 3 and 4 with the channel between
+them and their M7 straps, and the spine beside them, where the pool's wires take most of M7.
+
+First whole sign-off run of the top (top-flow-13)
+-------------------------------------------------
+
+``signoff run signoff/llr_top.toml -j 8`` on top-flow-13 after ``eco_names.tcl`` (both modes,
+three corners, 75 minutes, most of it in the clock and constraint audits and in DRC on 200 of
+the die's 999 windows) ended **SIGNOFF FAIL**, 21 checks passed. Its figures: 39,333 placed
+cells of the top's own with 4,846 um2 of cell area (the tiles' cells are not counted), 69.0%
+utilization with the tiles, 493,140 um of wire, 235.2 mW with each tile at its own run's
+25.07 mW, IR drop 0.88% at the sign-off bump array, lines 100% and branches 98.9%, mutants
+96.7% and 75.0% of control mutants, setup -0.77 ps and hold -6.2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, placement, structure, design, equiv, rtl, macros, parasitics, corners,
+       lvs, bench, power, coverage, ir, gatesim, mutants, constrained, sdc, goals
+     - pass (``goals`` and ``lock`` among the 21)
+   * - slack
+     - setup -0.77 ps at SS on ``egr_in_valid[3]`` into tile 3, one endpoint; hold -6.2 ps at
+       FF in both modes, ``cb_`` and ``fec_`` inputs, 210 endpoints, -0.818 ns in all
+   * - electrical
+     - 13 pins over the 320 ps slew limit at SS (worst 421 ps, ``place22405/A``), 3 at TT
+       and FF
+   * - clocks
+     - port skew 90.8 ps at SS against 47.1 ps (30 of 4,248 port registers), 68.9 ps at TT,
+       56.2 ps at FF; clock slew 68.9 ps at TT against 60 ps on one pin
+   * - routing
+     - the eight false end-of-line keep-outs of the abstract (above)
+   * - drc
+     - two M4.S.2 markers at (3.63, 863.68) and (3.65, 863.68) um, 0.17 um inside tile 1's
+       west edge, in the top's own cell; not read yet
+   * - crossings
+     - 222 crossings unlisted; the configuration now lists them, and ``--only crossings``
+       passes (8 items)
+   * - exceptions
+     - four of 17 exceptions had no reason of their own; each now has a comment line; not
+       run again
+   * - levels
+     - the tile's report predated a change to ``rtl/llr_credit_pool.sv``, a top-only file;
+       the tile's whole run was then made again on the same GDS: SIGNOFF PASS, 28 checks
+   * - record
+     - no row for ``llr_top`` in ``signoff.csv``; no ``--record`` run was made
+
+Scan shift (``make scan-shift``) passes on the final netlists of both levels: every top chain
+gives its pattern back after exactly its length (6,561 to 6,569 flip-flops through the tiles
+on ``core_clk``, 1,412 on ``ring_clk``). The drop sweep on this grid (``make drop-sweep``, 83.97
+um die, the script's load of the top's own cells, 116.7 mW): 4.64% on VDD at the worst offset,
+at the two x shifts (25 and 75 um) where only one VDD bump column lands on the die, and at most
+2.70% elsewhere and on VSS; the eight real positions are at 1.70% at most.
+
+Flat timing (``scripts/flat_timing.py``, both levels' final netlists and sign-off parasitics)
+fails: func setup -204.29 ps at SS, from ``u_credit_pool.grant_vc[26]`` into tile 6, where the
+top's net of about 350 um from an ``INVx3`` reaches the tile's pin at 1.22 ns of slew (401 ps
+of wire), which the tile's Liberty view, with no slew limit on its pins, hides from the top's
+own run; and hold -21.32 ps at FF (TNS -25,384 ps) on ``fec_`` inputs into the tiles' word
+registers, where a tile flip-flop is clocked at 488 ps against the inputs' reference of 409 ps.
+Why the tile's tree is that late there has not been read. The flow's SDC now sets the
+library's 320 ps slew limit on the design, so that long nets into tiles are buffered.
+
+``flow/llr_top/eco_timing.tcl`` then ran once on top-flow-13 with the sign-off parasitics
+(8 threads, 37 minutes): 52 buffers for 39 nets over the slew limit, 704 hold buffers at a
+margin of 8 ps, and no setup repair of the six ``egr_in_valid`` endpoints that it read at
+-9.5 ps; 1,891 nets were routed again, and its detailed route ended with the same 8 false
+violations. It has no sign-off run yet, so it is not part of ``make top``, and the top's
+databases in ``build/flow`` are those before it.

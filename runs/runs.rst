@@ -232,11 +232,66 @@ the last column.
      - ``2026-12-24_top_route.rst``
    * - top-flow-9
      - top
-     - detailed route (84,422 violations after its first pass, 18,984 after four optimization passes; running when recorded)
+     - detailed route (84,422 violations after its first pass, 18,984 after four optimization passes; stopped)
      - met (placed); -0.4 (after the tree)
      - 0 (placed)
      - repaired (3,487 buffers)
      - 13,635
+     - not run
+     - 16,571 own
+     - --
+     - ``2026-12-24_top_route.rst``
+   * - top-flow-10
+     - top
+     - global route; detailed route stopped after its first pass
+     - -1.3 (after the tree)
+     - --
+     - repaired
+     - 10,689 (global route)
+     - 43,427 after the first pass
+     - 16,571 own
+     - --
+     - ``2026-12-24_top_route.rst``
+   * - top-flow-11
+     - top
+     - detailed route, stopped after 12 passes
+     - -5.1 (after the tree)
+     - -8.8 (after the tree)
+     - repaired (4,823 buffers)
+     - 1,185 (global route)
+     - 29
+     - 16,571 own
+     - --
+     - ``2026-12-24_top_route.rst``
+   * - top-flow-12
+     - top
+     - global route
+     - -2.7 (after the tree)
+     - -5.0 (after the tree)
+     - repaired (3,289 buffers)
+     - 2,385 (global route)
+     - not run
+     - 16,571 own
+     - --
+     - ``2026-12-24_top_route.rst``
+   * - top-flow-13
+     - top
+     - GDS; whole sign-off run (slack, electrical, routing, DRC fail)
+     - -0.77 (sign-off, SS)
+     - -0.77 (sign-off)
+     - -6.2 (sign-off, FF)
+     - 0 (global route)
+     - 8 (router, false); 2 (sign-off deck)
+     - 16,571 own
+     - --
+     - ``2026-12-24_top_route.rst``
+   * - top-flow-14
+     - top
+     - global route
+     - -9.1 (after the tree)
+     - -21.2 (after the tree)
+     - repaired (6,534 buffers)
+     - 9,902 (global route)
      - not run
      - 16,571 own
      - --

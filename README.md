@@ -18,19 +18,28 @@ tile-clean-2 have the same floorplan.
 ## Status
 
 The design is **not signed off**. The tile `llr_tile`, rebuilt by `make tile` in an empty
-folder on this machine (run tile-clean-2, the same figures as tile-clean-1), gives **SIGNOFF
-PASS** in a whole run of both modes. The top `llr_top` has a new floorplan for routing (run
-top-flow-9, `runs/2026-12-24_top_route.rst`): the top's M6 straps continue the tiles' own so
-that no tile pin faces a strap, the channels between tiles carry only wires, the credit pool's
-`cb_` pins sit beside it in the middle of the spine, and the spine is 19.06 um wide, since the
-pool's wires, not its cells, size it. The top places with setup met at SS and stands at -0.4 ps
-after its clock tree, with hold repaired. Its global route now keeps 17,329 gcell overflows, most at the tiles' pins, which the tile's abstract blocks, and hands them to the detailed router, which had 18,984 violations left after four optimization passes; the top's detailed route, GDS and whole sign-off run are open, and every check that needs them stands in `signoff/pending`. The worst-offset drop sweep still
-fails (4.95% against 3% with the script's pessimistic load of the top's own cells, 3.69% at
-their measured power): where only one column of a rail's bumps lands on the 77 um die, the
-current runs up to 95 um along M9, and no more metal in M8 and M9 can bring that under 3%. The
-eight real tile positions pass at 2.04% at most. RTL freeze is not declared until the top's
-sign-off run has been read. Figures come from the runs named, recorded in `runs/`, at commit
-`48833c2` or later as stated there.
+folder on this machine (run tile-clean-2), gives **SIGNOFF PASS** in a whole run of both modes.
+The top `llr_top` is now routed and streamed to GDS with the tiles merged (run top-flow-13,
+`runs/2026-12-24_top_route.rst`), and its first whole sign-off run, both modes, has been made
+and read: SIGNOFF FAIL with 21 checks passed, among them LVS, IR drop, power, the bench, gate
+simulation, equivalence, coverage and mutants. It failed slack (setup -0.77 ps on one endpoint,
+hold -6.2 ps at FF on 210), electrical (13 pins over the slew limit), clocks (port skew 90.8 ps
+against 47.1 ps), routing (eight false end-of-line keep-outs between two tile pins that the
+tile's abstract cuts), DRC (two M4 spacing markers), crossings (since listed; passes alone),
+exceptions (reasons since added, not run again), levels (the tile's report predated a top-only
+RTL file; the tile's whole run was made again and passes) and record (no `--record` run yet);
+every miss stands in `signoff/pending` with its figure. What made the top
+routable: a tile abstract that shows the tile's real shapes in a 1.0 um band along its edges
+(`flow/llr_tile/abstract.py`), since the stock abstract blocked every tile pin's gcell, and a
+spine of 26.24 um (die 83.97 x 1,108.62 um), since about 880 of the credit pool's nets cross
+its middle. Flat timing across both levels fails (setup -204 ps on a long, unbuffered net from
+the pool into tile 6; hold -21 ps at FF on the `fec_` inputs into the tiles), and so does the
+worst-offset drop sweep (4.64% on VDD where one bump column lands on the die; the eight real
+positions are at 1.70% at most). A scripted timing ECO (`make top-eco-timing`: 52 slew buffers,
+704 hold buffers, routed with the same 8 false violations) has run once on top-flow-13 but has no
+sign-off run yet, so it is not part of `make top`. RTL freeze is declared at `bcb7ec0`, the last change to
+`rtl/`: none of these misses calls for an RTL change. Figures come from the runs named,
+recorded in `runs/`; the top's are from commit `fe3216f` or later as stated there.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,26 +48,29 @@ sign-off run has been read. Figures come from the runs named, recorded in `runs/
 | egress bus port to port | exactly 2 cycles | 2, every word | bench assertion, all runs |
 | setup at SS, 0.63 V, 100 C, 5% OCV, tile | slack at least 0 | +19.5 ps | tile-clean-2, sign-off |
 | hold at SS and FF, tile | slack at least 0 | +9.3 ps (FF) | tile-clean-2, sign-off |
-| setup and hold, top | slack at least 0 | setup met after placement, -0.4 ps after the clock tree, hold repaired (3,487 buffers); not routed | top-flow-9 |
+| setup and hold, top | slack at least 0 | setup -0.77 ps at SS (one endpoint), hold -6.2 ps at FF (210 endpoints) | top-flow-13, sign-off |
 | tile outline | 1 : 2.5, long edges east and west, 52% | 54.27 x 135.54 um, 51.65% at the floorplan, 63.1% final | tile-clean-2 |
 | tile cells | planned 21,000 | 21,352 synthesized (`VC_COUNT` 6) | tile-clean-2 |
-| top cells | planned 16,000 | 16,571 synthesized, own logic | top-flow-9 |
-| top die | west channel, tile column, spine | 76.79 x 1,108.62 um: west channel 3.46 um, channels between tiles 2.70 um, spine 19.06 um | top-flow-9 |
+| top cells | planned 16,000 | 16,571 synthesized, own logic; 5,385 um2 of the top's own cells after routing | top-flow-13 |
+| top die | west channel, tile column, spine | 83.97 x 1,108.62 um: west channel 3.46 um, channels between tiles 2.70 um, spine 26.24 um | top-flow-13 |
 | SLVT share, each level | at most 35% of cells | 0% at both levels (LVT and RVT only) | tile-clean-2, top-flow-9 after the tree |
-| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile M1 to M6; top M2 to M7 in the global route, detailed route open (18,984 violations after four passes) | tile-clean-2, top-flow-9 |
-| scan shift through every chain | pattern out after the chain length | tile 8 chains pass; top 8 chains pass (on the clock-tree netlist of top-flow-9) | `make scan-shift` |
+| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile M1 to M6; top M2 to M7, no global-route overflow, 8 detailed-route violations left (false, from the abstract) | tile-clean-2, top-flow-13 |
+| scan shift through every chain | pattern out after the chain length | tile 8 chains pass; top 8 chains pass, on the final netlists | `make scan-shift` on top-flow-13 |
 | no unknown control output after reset | four-state simulation | passes at 80 ns | `make reset-sim` |
 | static IR drop, tile's share at the workload's power | at most 1.25% per rail | 0.61% VDD, 0.59% VSS, from the tile's M6 pins | tile-clean-2, sign-off |
-| static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | 4.95% VDD, 4.53% VSS (fails; 3.69% and 3.41% at the top's measured power); 1.88% and 2.04% at the eight real positions | `make drop-sweep` on top-flow-9 |
+| static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | 4.64% VDD (fails, at the two offsets with one VDD bump column on the die), 2.70% VSS; 1.70% at most at the eight real positions | `make drop-sweep` on top-flow-13 |
 | power-virus and workload toggle rates | recorded side by side | tile 0.324 and 0.199 toggles a net a cycle, 24.97 and 18.07 mW | `make toggle-rates` |
 | mutants | 26 of 30, 14 of 20 control | tile 28 and 18, top 29 and 15 | sign-off runs of this session |
 | coverage, lines and branches | 90% | tile 100% and 99.3%, top 100% and 98.9% | bench record, CI |
-| flat timing across both levels | slack at least 0 | not run (no routed top) | |
-| sign-off at both levels | SIGNOFF PASS | tile PASS, top open | |
+| flat timing across both levels | slack at least 0 | setup -204.29 ps (func, SS), hold -21.32 ps (FF) | `scripts/flat_timing.py` on top-flow-13 |
+| sign-off at both levels | SIGNOFF PASS | tile PASS (run again on the same GDS); top SIGNOFF FAIL in its first whole run, 21 checks passed, misses in `signoff/pending` | tile-clean-2, top-flow-13 |
 
-The hot-spot maps of the drop sweep are in `runs/images/llr_tile_drop_*.png` (grid of top-flow-9),
-and the top's placed picture is `runs/images/llr_top_flow9_placed.png` (north to the left:
-cells by kind, density of the top's own cells, and the global router's usage).
+The hot-spot maps of the drop sweep are in `runs/images/llr_tile_drop_*.png` (grid of
+top-flow-13). The top's routed wires around the credit pool are in
+`runs/images/llr_top_routed_pool.png` (y = 480 to 630 um, tiles 3 and 4 on the left, the spine
+on the right), and its placed picture of top-flow-9 in `runs/images/llr_top_flow9_placed.png`.
+
+![top routed around the pool](runs/images/llr_top_routed_pool.png)
 
 ## Layout of the repository
 
@@ -90,7 +102,9 @@ OpenROAD, Verilator, Icarus Verilog, Python 3.11, and for `make model` the Debia
 | `make model` | the Python model's tests and both Murphi models (outside CI) |
 | `make tile-place`, `make top-place` | a level through global placement |
 | `make tile`, `make top` | a level to GDS |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs, then the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs, then the project's own checks (not yet run end to end) |
+| `make top-eco` | the scripted ECO on the routed top: port net names and the supplies of dont-touch cells |
+| `make top-eco-timing` | the scripted timing ECO on sign-off's parasitics (run once, not yet in `make top`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC and sign-off reports into `build/handoff` |
 
 Builds go to `build/`.
