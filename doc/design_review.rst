@@ -224,8 +224,11 @@ the same way and add rows here.
      - high
      - The ``cb_`` pins sit together in the middle of the east edge, each return is decoded to
        its VC before the pool's input register, repayments are counted by a balanced tree, and
-       the spine is sized for three times its cells (19.1 um). The pool's function is unchanged.
-     - top-flow-7 to top-flow-9 in the top routing record, the bench, and the top's sign-off run
+       the spine is sized for 4.2 times its cells (26.2 um), since about 880 of the pool's nets
+       cross its middle: the global route of top-flow-13 has no overflow. The pool's function
+       is unchanged.
+     - top-flow-7 to top-flow-13 in the top routing record, the bench, and the top's sign-off
+       run
    * - 24
      - Found in the top's detailed route. The tile's abstract, written by OpenROAD with every
        used layer blocked over the whole tile, also covers the tile's pins. The top's global
