@@ -8,7 +8,7 @@ cells = 42000
 
 [limits]
 # 1.5% of the supply at 1.2 times the power-virus load, the tile's share from its pins to its cells;
-# static drop is linear in current, so 1.5 / 1.2 at the workload's own power
+# static drop is linear in current, so 1.5 / 1.2 at the power-virus run's own power ([power] below)
 ir_drop_pct = 1.25
 
 [routing]
@@ -40,3 +40,8 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_port_gbps"
 min = 544.0
+
+# outline at RTL freeze: 54.27 x 135.54 um, the 1 : 2.5 rectangle at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7356.0

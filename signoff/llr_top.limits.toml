@@ -8,7 +8,7 @@ cells = 32000
 
 [limits]
 # 1.5% of the supply at 1.2 times the power-virus load, the top's share from the bumps to its cells and the tiles' pins;
-# static drop is linear in current, so 1.5 / 1.2 at the workload's own power
+# static drop is linear in current, so 1.5 / 1.2 at the power-virus run's own power ([power] below)
 ir_drop_pct = 1.25
 
 [routing]

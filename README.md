@@ -57,7 +57,7 @@ recorded in `runs/`; the top's are from commit `fe3216f` or later as stated ther
 | routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile M1 to M6; top M2 to M7, no global-route overflow, 8 detailed-route violations left (false, from the abstract) | tile-clean-2, top-flow-13 |
 | scan shift through every chain | pattern out after the chain length | tile 8 chains pass; top 8 chains pass, on the final netlists | `make scan-shift` on top-flow-13 |
 | no unknown control output after reset | four-state simulation | passes at 80 ns | `make reset-sim` |
-| static IR drop, tile's share at the workload's power | at most 1.25% per rail | 0.61% VDD, 0.59% VSS, from the tile's M6 pins | tile-clean-2, sign-off |
+| static IR drop, tile's share at the power-virus run's power | at most 1.25% per rail | 0.61% VDD, 0.59% VSS, from the tile's M6 pins | tile-clean-2, sign-off |
 | static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | 4.64% VDD (fails, at the two offsets with one VDD bump column on the die), 2.70% VSS; 1.70% at most at the eight real positions | `make drop-sweep` on top-flow-13 |
 | power-virus and workload toggle rates | recorded side by side | tile 0.324 and 0.199 toggles a net a cycle, 24.97 and 18.07 mW | `make toggle-rates` |
 | mutants | 26 of 30, 14 of 20 control | tile 28 and 18, top 29 and 15 | sign-off runs of this session |
