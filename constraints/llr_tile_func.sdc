@@ -22,31 +22,34 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
-# fec words in, behind the top's west port buffers
-set_input_delay {*}$core -max 415 [get_ports fec_*]
+# Budgets are the top's own port delays plus the crossing that the top's placement at the 100 um die leaves
+# (port_budgets.tcl at the slow corner), with 10 ps for routing, rounded up to 5 ps.
+
+# fec words in, behind the top's west port buffers (414.2 ps measured)
+set_input_delay {*}$core -max 425 [get_ports fec_*]
 set_input_delay {*}$core -min 0 [get_ports fec_*]
 
-# egress bus in from the spine, out through the west port buffers
-set_input_delay {*}$core -max 510 [get_ports egr_in_*]
+# egress bus in from the spine (532.2 ps), out through the west port buffers (432.1 ps)
+set_input_delay {*}$core -max 545 [get_ports egr_in_*]
 set_input_delay {*}$core -min 0 [get_ports egr_in_*]
-set_output_delay {*}$core -max 415 [get_ports egr_out_*]
+set_output_delay {*}$core -max 445 [get_ports egr_out_*]
 set_output_delay {*}$core -min 0 [get_ports egr_out_*]
 
-# crossbar words to the spine's retiming register
+# crossbar words to the spine's retiming register, which leaves 211.2 ps; the first budget stands
 set_output_delay {*}$core -max 540 [get_ports xbar_*]
 set_output_delay {*}$core -min 0 [get_ports xbar_*]
 
-# acknowledgment, replay and credit exports through the west port buffers
-set_output_delay {*}$core -max 465 [get_ports tx_*]
+# acknowledgment, replay and credit exports through the west port buffers (481.6 ps)
+set_output_delay {*}$core -max 495 [get_ports tx_*]
 set_output_delay {*}$core -min 0 [get_ports tx_*]
 
-# credit pool, registered in the spine
-set_input_delay {*}$core -max 495 [get_ports {pool_grant_* pool_ret_*}]
+# credit pool, registered in the middle of the spine, up to 550 um away (605.0 ps in, 761.6 ps out)
+set_input_delay {*}$core -max 615 [get_ports {pool_grant_* pool_ret_*}]
 set_input_delay {*}$core -min 0 [get_ports {pool_grant_* pool_ret_*}]
-set_output_delay {*}$core -max 495 [get_ports pool_req_*]
+set_output_delay {*}$core -max 775 [get_ports pool_req_*]
 set_output_delay {*}$core -min 0 [get_ports pool_req_*]
 
-# core reset from the spine's reset pipeline into the tile's own reset register
+# core reset from the spine's reset pipeline into the tile's own reset register (164.9 ps); the first budget stands
 set_input_delay {*}$core -max 495 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 

@@ -47,15 +47,13 @@ export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export TILE_CHANNEL_MIN = 2.5
 export TILE_CHANNEL_MAX = 10
 export WEST_CHANNEL_MAX = 10
-export SPINE_MIN = 4
-# The spine's cells are tripled when it is sized. At 1.3 the credit pool's bands in the middle filled 80% of an
-# 8.6 um spine, its logic spilled into the west channel, and its wires overflowed the spine's vertical tracks and
-# crossed the tiles (top-flow-7). At 2.0 (13.1 um) the pool's nets still overflowed M3 over 150 um of spine
-# (top-flow-8); at 3.0 (19.1 um) the placed overflow fell from 75,745 to 13,635 (top-flow-9). With the tile's
-# abstract open along its edges (top-flow-10), the only global-route overflow left was in the 45 um of spine around
-# the pool: about 880 of the pool's nets cross its middle, against about 1,000 vertical tracks in a 21.4 um spine
-# (3.4, top-flow-11 and 12), so the spine is sized for about 25% more tracks.
-export SPINE_GROWTH = 4.2
+# The die is two periods of the bump array wide (floorplan.tcl), for the drop at every offset of the array.
+export DIE_WIDTH_BUMP_PERIODS = 2
+# The spine is at least wide enough for the credit pool's nets: 1,527 nets leave the pool, against 64.2 vertical
+# tracks a micron on M3, M5 and M7. At 0.85 tracks a net (a 21.4 um spine, top-flow-11 and 12) global route
+# overflowed in the 45 um of spine around the pool; at 1.06 (26.24 um, top-flow-13) it routed without overflow.
+export POOL_INSTANCE_PATTERN = u_credit_pool.*
+export POOL_TRACKS_PER_NET = 1.06
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1.4
@@ -110,6 +108,10 @@ export CLOCK_TRUNK_PORTS = core_clk ring_clk
 export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_HOP = 60
 export CLOCK_TAP_WIRE = slow 0 fast 0
+# leaf branches within 15 ps of the mean at the slow corner (clock_match.tcl), against a port skew limit of 47 ps
+export CLOCK_MATCH_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_MATCH_BAND = 15
+export CLOCK_MATCH_ROUNDS = 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

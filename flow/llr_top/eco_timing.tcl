@@ -1,11 +1,7 @@
-# Scripted ECO stage on the routed top: hold, slew and setup repair with sign-off's parasitics.
-# Run by `make top-eco-timing` through the flow's `run` target after top-eco; it rewrites
-# 6_final.odb, 6_final.def and 6_final.v, and the Makefile then streams the GDS again.
-#
 # Only new and resized cells move: every other cell is locked around the legalization, and only
 # the nets of new or resized cells lose their wires and are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 6_2_eco_names.odb 6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(LAYER_PARASITICS_FILE)
 

@@ -103,18 +103,67 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# widths at the target density, with the rows' halo beside the tiles
+# The die is two periods of the bump array wide: any window of two periods lands the same pad area of each rail at
+# every x offset of the array, while the 84 um die of the first full pass held a single column of a rail at some
+# offsets and missed the drop there (4.64% on VDD against 3%). A wider die adds nothing over the tile column.
+set die_width [round_up [expr {$::env(DIE_WIDTH_BUMP_PERIODS) * $::env(BUMP_PITCH)}] $site_width]
+
+# The west channel's least width holds its port buffers at the target density, with the rows' halo beside the tiles.
 set density [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set halo $::env(MACRO_ROWS_HALO_X)
-set west_width [round_up [expr {$west_area / $density / $die_height + $halo}] $x_grid]
-if {$west_width > $::env(WEST_CHANNEL_MAX)} {
-  utl::error FLW 952 "the west channel needs $west_width um, over its limit of $::env(WEST_CHANNEL_MAX) um"
+set west_min [round_up [expr {$west_area / $density / $die_height + $halo}] $x_grid]
+
+# The spine's least width follows from the credit pool's vertical demand: every net between the pool and the rest of
+# the design runs along the spine from the pool, and the spine holds POOL_TRACKS_PER_NET vertical tracks on the
+# routing layers for each of them; the rest of its wires, the clock trunk and the straps share those tracks.
+set pool_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set in_pool 0
+  set outside 0
+  foreach iterm [$net getITerms] {
+    if {[string match $::env(POOL_INSTANCE_PATTERN) [[$iterm getInst] getName]]} {
+      set in_pool 1
+    } else {
+      set outside 1
+    }
+  }
+  if {$in_pool && ($outside || [llength [$net getBTerms]] > 0)} {
+    incr pool_nets
+  }
 }
-# The spine's cells grow by the timing-driven placement's buffers, repair and the clock tree before the density is met.
-set spine_width [round_up [expr {$spine_area * $::env(SPINE_GROWTH) / $density / $die_height + $halo}] $site_width]
-set spine_width [expr {max($spine_width, $::env(SPINE_MIN))}]
-set die_width [round_up [expr {$west_width + $tile_width + $spine_width}] $site_width]
+set tracks_per_um 0.0
+set vertical_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "VERTICAL"} {
+    continue
+  }
+  set level [$layer getRoutingLevel]
+  set min_level [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set max_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  if {$level < $min_level || $level > $max_level} {
+    continue
+  }
+  set tracks_per_um [expr {$tracks_per_um + double($dbu) / [$layer getPitchX]}]
+  lappend vertical_layers [$layer getName]
+}
+set spine_min [round_up [expr {$pool_nets * $::env(POOL_TRACKS_PER_NET) / $tracks_per_um + $halo}] $site_width]
+utl::report "Top floorplan: $pool_nets nets leave the credit pool, [format %.1f $tracks_per_um] vertical tracks a micron on [join $vertical_layers {, }]: spine at least [format %.3f $spine_min] um"
+
+# Of the width left over, the west channel takes as much as its limit allows and the spine the rest. The east
+# crossing (egr_in_ from the spine's pins to the tile's east edge) missed setup by 0.77 ps in the first full pass,
+# while the west inputs (fec_) missed hold at the fast corner, which a longer wire eases; a wider spine also gives the
+# pool and the clock trunk more tracks.
+set spare [expr {$die_width - $tile_width - $spine_min - $west_min}]
+if {$spare < 0} {
+  utl::error FLW 952 "the die of [format %.3f $die_width] um is [format %.3f [expr {-$spare}]] um short of the tile, the spine's and the west channel's least widths"
+}
+set west_max [expr {floor($::env(WEST_CHANNEL_MAX) / $x_grid + 1e-9) * $x_grid}]
+set west_width [expr {min($west_max, $west_min + floor($spare / $x_grid + 1e-9) * $x_grid)}]
 set spine_width [expr {$die_width - $west_width - $tile_width}]
+utl::report "Top floorplan: the spine's cells fill [format %.1f [expr {100.0 * $spine_area / ($spine_width * $die_height)}]]% of it before the tree and repair"
 utl::report "Top floorplan: $cell_count cells, $port_count ports, [format %.0f $spine_area] um2 in the spine and [format %.0f $west_area] um2 in the west channel"
 utl::report "Top floorplan: west channel [format %.3f $west_width] um, tile [format %.3f $tile_width] x [format %.3f $tile_height] um, channel [format %.3f $channel] um, spine [format %.3f $spine_width] um"
 utl::report "Top floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um"
