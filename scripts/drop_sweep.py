@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 """Worst static drop of an llr_tile cell against the bump array, at 1.2 times the power-virus load.
 
-    scripts/drop_sweep.py [--top-db ODB] [--tile-ir DIR] [--out DIR] [--images DIR] [--limit-pct 3.0]
+    scripts/drop_sweep.py --top-mw MW [--top-wire-mw MW] [--top-db ODB] [--tile-ir DIR] [--out DIR] [--images DIR]
+                          [--label NAME] [--before DIR] [--no-check] [--check-shift X,Y] [--limit-pct 3.0]
 """
 
 import argparse
 import csv
+import json
 import multiprocessing
 import os
+import re
 import struct
 import subprocess
 import sys
@@ -23,7 +26,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TOP_RESULTS = os.path.join(ROOT, "build/flow/results/asap7/llr_top/base")
 TOP_STAGES = ["6_final", "5_route", "4_cts", "3_place", "2_floorplan"]
 TILE_IR = os.path.join(ROOT, "build/signoff/llr_tile/ir")
-TILE_REPORT = os.path.join(ROOT, "build/signoff/llr_tile/report.json")
+TOP_REPORT = os.path.join(ROOT, "build/signoff/llr_top/report.json")
+CHECK_TCL = os.path.join(ROOT, "scripts/drop_sweep_check.tcl")
+CHECK_TIMEOUT = 3600
 
 SUPPLY = 0.7
 VIRUS_SCALE = 1.2
@@ -147,6 +152,8 @@ class Network:
         self.fixed = set()
         self.pin_nodes = {}
         self.stray_vias = 0
+        self.points = {}
+        self.feeds = []
 
     def node(self, stripe, position):
         key = (stripe, round(position, 3))
@@ -159,8 +166,9 @@ class Network:
         if first != second:
             self.edges.append((first, second, 1.0 / ohms))
 
-    def load(self, node, amperes):
+    def load(self, node, amperes, layer, x, y):
         self.loads[node] = self.loads.get(node, 0.0) + amperes
+        self.points.setdefault(node, (layer, x, y))
 
 
 class Stripes:
@@ -248,7 +256,7 @@ def build(grid, rail, draws, top_amperes, bumps, resistance_scale):
                 if own_index is None:
                     network.stray_vias += 1
                 else:
-                    own_points.setdefault(own_index, []).append((lower.position(own_index, x, y), top_node))
+                    own_points.setdefault(own_index, []).append((lower.position(own_index, x, y), top_node, x, y))
                 continue
             lower, lower_index = layers["PIN"], pin_index
             tile_number = pin_index // len(grid["pins"][rail])
@@ -271,7 +279,7 @@ def build(grid, rail, draws, top_amperes, bumps, resistance_scale):
             if index is None:
                 fail(f"a {rail} via of the tile's current map misses the abstract's M6 pins")
             node = network.node(index, x + tile_x)
-            network.load(node, amperes * VIRUS_SCALE)
+            network.load(node, amperes * VIRUS_SCALE, "M6", x + tile_x, y + tile_y)
             nodes.append(node)
         draw_nodes.append(nodes)
 
@@ -281,16 +289,16 @@ def build(grid, rail, draws, top_amperes, bumps, resistance_scale):
         box = layers["M6"].boxes[index]
         low, high = (box[0], box[2]) if layers["M6"].horizontal[index] else (box[1], box[3])
         points.sort()
-        positions = [position for position, _ in points]
-        for number, (position, node) in enumerate(points):
+        positions = [point[0] for point in points]
+        for number, (position, node, x, y) in enumerate(points):
             start = low if number == 0 else (positions[number - 1] + position) / 2
             end = high if number == len(points) - 1 else (position + positions[number + 1]) / 2
-            served.append((node, end - start))
-    total_length = sum(length for _, length in served)
+            served.append((node, end - start, x, y))
+    total_length = sum(point[1] for point in served)
     if top_amperes > 0 and total_length <= 0:
         fail(f"the top's own {rail} straps have no via to M7")
-    for node, length in served:
-        network.load(node, top_amperes * length / total_length)
+    for node, length, x, y in served:
+        network.load(node, top_amperes * length / total_length, "M7", x, y)
 
     # bumps, fed along each strap of their rail under the pad as the top flow's bump script does
     half = BUMP_PAD / 2
@@ -305,6 +313,7 @@ def build(grid, rail, draws, top_amperes, bumps, resistance_scale):
             along = low
             while along <= high + 1e-6:
                 network.fixed.add(network.node(m9.first_id + index, along))
+                network.feeds.append(((box[0] + box[2]) / 2, along, (box[2] - box[0]) / 2))
                 along += FEED_STEP
                 landed.add(round(x, 3))
     if not network.fixed:
@@ -445,6 +454,84 @@ def tile_offset(origin, tile):
     return round(dx % (2 * BUMP_PITCH), 3), round(dy, 3)
 
 
+# against the tool's own analysis
+
+def check_run(task):
+    """One rail at one array position, solved by the model and by analyze_power_grid with the model's own sources and
+    loads. Returns the drop at each load from both, or the reason that the tool's run could not be read."""
+    shift, rail, top_db, folder = task
+    grid, tiles, top_amperes, scale = CONTEXT["value"]
+    bumps, _ = bump_array(grid["die"], *shift)
+    network, _, _ = build(grid, rail, tiles[rail][0], top_amperes[rail], bumps[rail], scale)
+    drop = solve(network)
+    stem = os.path.join(folder, f"{rail}_{shift[0]:g}_{shift[1]:g}")
+    loads = {}
+    watts = 0.0
+    with open(stem + ".loads", "w") as handle:
+        for number, (node, amperes) in enumerate(sorted(network.loads.items())):
+            layer, x, y = network.points[node]
+            loads[f"load_{number}"] = (layer, drop[node])
+            handle.write(f"load_{number} {layer} {x:.4f} {y:.4f} {amperes * SUPPLY:.6e}\n")
+            watts += amperes * SUPPLY
+    with open(stem + ".sources", "w") as handle:
+        for x, y, half_width in network.feeds:
+            handle.write(f"{x:.4f} {y:.4f} {half_width:.4f}\n")
+    voltages = stem + ".voltage.csv"
+    prepared = stem + ".odb"
+    for path in (voltages, prepared):
+        if os.path.exists(path):
+            os.remove(path)
+    environment = dict(os.environ, DROP_TOP_DB=top_db, DROP_NET=rail, DROP_SOURCES=stem + ".sources",
+                       DROP_LOADS=stem + ".loads", DROP_PREPARED=prepared, DROP_VOLTAGES=voltages)
+    log = ""
+    for step, done in (("prepare", "drop check: prepared"), ("solve", "drop check: done")):
+        try:
+            result = subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", CHECK_TCL],
+                                    env=environment, capture_output=True, text=True, timeout=CHECK_TIMEOUT)
+        except subprocess.TimeoutExpired:
+            return {"error": f"analyze_power_grid on {rail} at shift {shift} ran over {CHECK_TIMEOUT} s to {step}"}
+        log += result.stdout + result.stderr
+        with open(stem + ".log", "w") as handle:
+            handle.write(log)
+        if result.returncode != 0 or done not in result.stdout:
+            return {"error": f"analyze_power_grid on {rail} at shift {shift} failed to {step}, see {stem}.log"}
+    os.remove(prepared)
+    if not os.path.exists(voltages):
+        return {"error": f"analyze_power_grid on {rail} at shift {shift} wrote no {voltages}"}
+
+    worst = re.search(r"Worstcase IR drop:\s*(\S+) V", result.stdout)
+    power = re.search(r"Total power\s*:\s*(\S+) W", result.stdout)
+    if not worst or not power:
+        return {"error": f"no IR report in {stem}.log"}
+    if abs(float(power.group(1)) - watts) > 0.01 * watts:
+        return {"error": f"the tool drew {float(power.group(1)) * 1e3:.3f} mW on {rail}, the model {watts * 1e3:.3f} mW"}
+    tool = {}
+    with open(voltages) as handle:
+        reader = csv.reader(handle)
+        if next(reader, None) != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
+            return {"error": f"{voltages} has an unknown header"}
+        for row in reader:
+            if len(row) != 6:
+                return {"error": f"{voltages}: unparsed line {row}"}
+            if row[0] in loads:
+                voltage = float(row[5])
+                tool[row[0]] = SUPPLY - voltage if rail == "VDD" else voltage
+    missing = set(loads) - set(tool)
+    if missing:
+        return {"error": f"{voltages} lacks {len(missing)} of the {len(loads)} loads"}
+    names = sorted(loads)
+    return {"shift": shift, "rail": rail, "layers": [loads[name][0] for name in names],
+            "model": np.array([loads[name][1] for name in names]), "tool": np.array([tool[name] for name in names]),
+            "model_worst": drop.max(), "tool_worst": float(worst.group(1))}
+
+
+def read_bump_sources(path):
+    import tomllib
+    with open(path, "rb") as handle:
+        power = tomllib.load(handle)["power"]
+    return {rail: {(round(x, 3), round(y, 3)) for _, x, y in power["sources"][rail]} for rail in RAILS}
+
+
 # pictures
 
 def heat(value):
@@ -522,31 +609,55 @@ def main():
     parser.add_argument("--tile-ir", default=TILE_IR)
     parser.add_argument("--out", default=os.path.join(ROOT, "build/power_checks/drop"))
     parser.add_argument("--images", default=os.path.join(ROOT, "runs/images"))
+    parser.add_argument("--label", default="", help="added to the names of the maps")
+    parser.add_argument("--before", help="--out folder of an earlier run, drawn beside this one's worst offset")
     parser.add_argument("--limit-pct", type=float, default=3.0)
     parser.add_argument("--resistance-scale", type=float, default=1.0)
     parser.add_argument("--step", type=float, default=OFFSET_STEP)
     parser.add_argument("--positions-only", action="store_true", help="the sign-off array alone")
     parser.add_argument("--threads", type=int, default=3)
-    parser.add_argument("--top-mw", type=float, help="the top's own cells at the virus load (default: the tile's "
-                        "power density over the channels and spine)")
+    parser.add_argument("--top-mw", type=float, help="the top's own cells at the virus load, measured (required)")
+    parser.add_argument("--top-wire-mw", type=float, default=0.0,
+                        help="estimate added to --top-mw for wire that the measured layout did not have")
+    parser.add_argument("--no-check", action="store_true", help="skip the comparison with analyze_power_grid")
+    parser.add_argument("--check-shift", action="append", default=[],
+                        help="X,Y: an array shift compared with analyze_power_grid besides the sign-off array and "
+                        "the worst")
     arguments = parser.parse_args()
 
     top_db = arguments.top_db or newest_top()
     if not top_db or not os.path.exists(top_db):
         fail(f"no llr_top database at {top_db or TOP_RESULTS}")
+    top_db = os.path.abspath(top_db)
+    # The top's own cells once took the tile's power density, about three times their measured power.
+    if arguments.top_mw is None:
+        fail("no power figure for the top's own cells; give their measured virus power with --top-mw")
+    if arguments.top_mw <= 0 or arguments.top_wire_mw < 0:
+        fail("--top-mw must be positive and --top-wire-mw not negative")
     for rail in RAILS:
         for kind in ("current", "voltage"):
             path = os.path.join(arguments.tile_ir, f"{rail}.{kind}.csv")
             if not os.path.exists(path):
                 fail(f"{path} is missing")
-    if not os.path.exists(TILE_REPORT):
-        fail(f"{TILE_REPORT} is missing")
+    tile_report = os.path.join(os.path.dirname(os.path.abspath(arguments.tile_ir)), "report.json")
+    if not os.path.exists(tile_report):
+        fail(f"{tile_report} is missing")
+    if arguments.before and not os.path.exists(os.path.join(arguments.before, "maps.npz")):
+        fail(f"{arguments.before} holds no maps.npz")
+    check_shifts = []
+    for text in arguments.check_shift:
+        try:
+            check_shifts.append(tuple(float(value) for value in text.split(",")))
+        except ValueError:
+            fail(f"--check-shift {text} is not X,Y")
+        if len(check_shifts[-1]) != 2:
+            fail(f"--check-shift {text} is not X,Y")
     os.makedirs(arguments.out, exist_ok=True)
 
     grid_path = os.path.join(arguments.out, "grid.txt")
     if os.path.exists(grid_path):
         os.remove(grid_path)
-    environment = dict(os.environ, DROP_TOP_DB=os.path.abspath(top_db), DROP_GRID=grid_path)
+    environment = dict(os.environ, DROP_TOP_DB=top_db, DROP_GRID=grid_path)
     result = subprocess.run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit",
                              os.path.join(ROOT, "scripts/drop_sweep_grid.tcl")],
                             env=environment, capture_output=True, text=True)
@@ -555,12 +666,12 @@ def main():
     grid = read_grid(grid_path)
     if len(grid["tiles"]) != 8:
         fail(f"{top_db} holds {len(grid['tiles'])} tiles")
+    die_width = grid["die"][2] - grid["die"][0]
     print(f"top {top_db}")
-    print(f"die {grid['die'][2]:.3f} x {grid['die'][3]:.3f} um, tile {grid['tile_size'][0]:.3f} x "
+    print(f"die {die_width:.3f} x {grid['die'][3]:.3f} um, tile {grid['tile_size'][0]:.3f} x "
           f"{grid['tile_size'][1]:.3f} um at x {grid['tiles'][0][1]:.3f}")
 
-    import json
-    with open(TILE_REPORT) as handle:
+    with open(tile_report) as handle:
         tile_mw = json.load(handle)["figures"]["power_mw"]
     tiles = {}
     for rail in RAILS:
@@ -570,16 +681,24 @@ def main():
         print(f"{rail}: {len(draws)} tile vias drawing {draws[:, 2].sum() * 1e3:.2f} mA, "
               f"{len(cells)} cell terminals, own drop up to {100 * own.max() / SUPPLY:.3f}% at the virus load")
 
-    # The top's own cells have no power figure yet, so the channel and spine are loaded at the tile's density.
-    tile_area = grid["tile_size"][0] * grid["tile_size"][1]
-    die_area = (grid["die"][2] - grid["die"][0]) * (grid["die"][3] - grid["die"][1])
-    own_area = die_area - len(grid["tiles"]) * tile_area
-    top_mw = tile_mw * own_area / tile_area if arguments.top_mw is None else arguments.top_mw
+    # loads
+    top_mw = arguments.top_mw + arguments.top_wire_mw
     top_amperes = {rail: top_mw * 1e-3 * VIRUS_SCALE / SUPPLY for rail in RAILS}
-    print(f"load: tile {tile_mw:.2f} mW, top's own cells {top_mw:.2f} mW over {own_area:.0f} um2, "
-          f"times {VIRUS_SCALE}")
+    print(f"load: tile {tile_mw:.2f} mW from its sign-off run; top's own cells {arguments.top_mw:.2f} mW measured "
+          f"(--top-mw) + {arguments.top_wire_mw:.2f} mW estimated for added wire (--top-wire-mw) = {top_mw:.2f} mW; "
+          f"all times {VIRUS_SCALE}")
+    if os.path.exists(TOP_REPORT):
+        with open(TOP_REPORT) as handle:
+            figures = json.load(handle)["figures"]
+        print(f"      the top's sign-off report reads {figures['power_mw'] - figures['macro_power_mw']:.2f} mW for its "
+              f"own cells on a die {figures['die_width_um']:.3f} um wide; this database's die is {die_width:.3f} um")
+    else:
+        print(f"      no top sign-off report at {TOP_REPORT} to set beside --top-mw")
 
+    # networks at the sign-off array, against the flow's own feed points where it wrote them
     bumps, _ = bump_array(grid["die"], 0.0, 0.0)
+    sources_path = os.path.join(os.path.dirname(top_db), "llr_top_bumps.toml")
+    sources = read_bump_sources(sources_path) if os.path.exists(sources_path) else None
     for rail in RAILS:
         network, _, _ = build(grid, rail, tiles[rail][0], top_amperes[rail], bumps[rail], arguments.resistance_scale)
         vias = len(grid["vias"][rail])
@@ -587,7 +706,23 @@ def main():
               f"at the sign-off array, {network.stray_vias} of {vias} vias on no strap")
         if network.stray_vias > 0.01 * vias:
             fail(f"{network.stray_vias} {rail} vias sit on no strap of the grid")
+        own = [(network.points[node][1], amperes) for node, amperes in network.loads.items()
+               if network.points[node][0] == "M7"]
+        west = sum(amperes for x, amperes in own if x < grid["tiles"][0][1]) / sum(amperes for _, amperes in own)
+        print(f"{rail}: top's own cells at {len(own)} V6 vias of its M6 straps, by strap length: "
+              f"{100 * west:.0f}% west channel, {100 * (1 - west):.0f}% spine")
+        if sources is None:
+            continue
+        feeds = {(round(x, 3), round(y, 3)) for x, y, _ in network.feeds}
+        if feeds != sources[rail]:
+            fail(f"the model's {len(feeds)} {rail} feed points at the sign-off array differ from the "
+                 f"{len(sources[rail])} of {sources_path}")
+    if sources is None:
+        print(f"sign-off array: no llr_top_bumps.toml beside the database, feed points not compared with the flow's")
+    else:
+        print(f"sign-off array: feed points equal to {sources_path}")
 
+    # sweep
     shifts = [(0.0, 0.0)]
     for shift_x in [] if arguments.positions_only else np.arange(0, 2 * BUMP_PITCH, arguments.step):
         for shift_y in np.arange(0, BUMP_PITCH, arguments.step):
@@ -603,6 +738,13 @@ def main():
         writer.writeheader()
         writer.writerows(rows)
 
+    # every tile at every shift
+    expected = {(shift_x, shift_y, number, rail) for shift_x, shift_y in shifts
+                for number in range(len(grid["tiles"])) for rail in RAILS}
+    seen = {(row["shift_x"], row["shift_y"], row["tile"], row["rail"]) for row in rows}
+    if seen != expected or len(rows) != len(expected):
+        fail(f"the sweep holds {len(rows)} rows for {len(expected)} tile, rail and shift combinations")
+
     # the sign-off array
     real_rows, real_maps = results[0]
     print("\nsign-off array (shift 0, 0)")
@@ -614,7 +756,8 @@ def main():
               f"{row['top_max_pct']:10.3f}")
 
     # the sweep, per rail
-    print(f"\nsweep: {len(shifts)} shifts of the array in {arguments.step:g} um steps, every tile at each")
+    print(f"\nsweep: {len(shifts)} shifts of the array in {arguments.step:g} um steps, all {len(grid['tiles'])} tiles "
+          f"loaded and read at each ({len(rows)} rows)")
     worst = {}
     for rail in RAILS:
         rail_rows = [row for row in rows if row["rail"] == rail]
@@ -624,6 +767,28 @@ def main():
             print(f"{rail} {label:5}: {row['total_pct']:.3f}% (top {row['top_pct']:.3f}%, tile {row['tile_pct']:.3f}%) "
                   f"tile {row['tile']} at offset ({row['offset_x']:.1f}, {row['offset_y']:.1f}), shift "
                   f"({row['shift_x']:.0f}, {row['shift_y']:.0f}), cell at ({row['cell_x']:.1f}, {row['cell_y']:.1f})")
+
+    # each tile's worst, the end tiles against where the end rows of bumps fall
+    print(f"\n{'tile':>4} {'y from':>8} {'y to':>8} " + " ".join(f"{rail + ' worst %':>12} {'top %':>6} {'shift':>9}"
+                                                               for rail in RAILS))
+    for number, (_, _, tile_y) in enumerate(grid["tiles"]):
+        line = f"{number:4d} {tile_y:8.2f} {tile_y + grid['tile_size'][1]:8.2f}"
+        for rail in RAILS:
+            row = max((row for row in rows if row["tile"] == number and row["rail"] == rail),
+                      key=lambda row: row["total_pct"])
+            line += f" {row['total_pct']:12.3f} {row['top_pct']:6.3f} {row['shift_x']:4.0f},{row['shift_y']:4.0f}"
+        print(line)
+    south = []
+    north = []
+    for shift in shifts:
+        bumps, _ = bump_array(grid["die"], *shift)
+        heights = [y for rail in RAILS for _, y in bumps[rail]]
+        south.append(min(heights) - grid["die"][1])
+        north.append(grid["die"][3] - max(heights))
+    print(f"end rows: over the sweep the southmost bump row lies {min(south):.1f} to {max(south):.1f} um above the "
+          f"die's south edge ({len(set(np.round(south, 3)))} positions) and the northmost {min(north):.1f} to "
+          f"{max(north):.1f} um below its north edge ({len(set(np.round(north, 3)))} positions); a pad is counted "
+          f"while any of it is on the die")
 
     # worst against the array's x, where the number of bump columns on the die changes
     print(f"\n{'shift x':>7} " + " ".join(f"{rail + ' columns':>11} {rail + ' %':>7}" for rail in RAILS))
@@ -640,22 +805,72 @@ def main():
     worst_maps = results[shift_index][1]
     full_scale = arguments.limit_pct / 100 * SUPPLY
     os.makedirs(arguments.images, exist_ok=True)
+    suffix = f"_{arguments.label}" if arguments.label else ""
     size = grid["tile_size"]
-    panels = [[raster(tiles[rail][1], worst_maps[(overall["tile"], rail)], size, 0.75) for rail in RAILS]]
-    worst_png = os.path.join(arguments.images, "llr_tile_drop_worst_offset.png")
-    write_png(worst_png, panels, full_scale, 2)
+    worst_panels = [raster(tiles[rail][1], worst_maps[(overall["tile"], rail)], size, 0.75) for rail in RAILS]
+    worst_png = os.path.join(arguments.images, f"llr_tile_drop_worst_offset{suffix}.png")
+    write_png(worst_png, [worst_panels], full_scale, 2)
     panels = [[raster(tiles[rail][1], real_maps[(number, rail)], size, 1.0) for number in range(len(grid["tiles"]))]
               for rail in RAILS]
-    positions_png = os.path.join(arguments.images, "llr_tile_drop_positions.png")
+    positions_png = os.path.join(arguments.images, f"llr_tile_drop_positions{suffix}.png")
     write_png(positions_png, panels, full_scale, 1)
+    np.savez(os.path.join(arguments.out, "maps.npz"), worst=np.array(worst_panels), die_width=die_width,
+             tile=overall["tile"], shift=(overall["shift_x"], overall["shift_y"]))
     print(f"\nmaps: {worst_png} (tile {overall['tile']}, VDD and VSS) and {positions_png} (VDD above VSS, tiles 0 "
           f"to 7 from the left), colour scale 0 to {arguments.limit_pct:g}% of {SUPPLY} V")
+    if arguments.before:
+        before = np.load(os.path.join(arguments.before, "maps.npz"))
+        pair_png = os.path.join(arguments.images, f"llr_tile_drop_before_after{suffix}.png")
+        write_png(pair_png, [list(before["worst"]), worst_panels], full_scale, 2)
+        print(f"maps: {pair_png}, worst offset before (above: die {float(before['die_width']):.3f} um, tile "
+              f"{int(before['tile'])}, shift {before['shift'][0]:g}, {before['shift'][1]:g}) and after (below: die {die_width:.3f} um, tile "
+              f"{overall['tile']}, shift {overall['shift_x']:g}, {overall['shift_y']:g}), VDD left, VSS right")
 
-    failed = [rail for rail in RAILS if worst[rail]["total_pct"] > arguments.limit_pct]
+    # the model against analyze_power_grid at the sign-off array and the worst shifts
+    disagreement = None
+    if arguments.no_check:
+        print("\ncheck: the model was not compared with analyze_power_grid (--no-check), so no margin is known")
+    else:
+        chosen = [(0.0, 0.0)]
+        for shift in [(worst[rail]["shift_x"], worst[rail]["shift_y"]) for rail in RAILS] + check_shifts:
+            if shift not in chosen:
+                chosen.append(shift)
+        folder = os.path.join(arguments.out, "check")
+        os.makedirs(folder, exist_ok=True)
+        tasks = [(shift, rail, top_db, folder) for shift in chosen for rail in RAILS]
+        with multiprocessing.Pool(arguments.threads, initializer=share_context, initargs=(context,)) as pool:
+            checks = pool.map(check_run, tasks)
+        for check in checks:
+            if "error" in check:
+                fail(check["error"])
+        print("\nmodel against analyze_power_grid, same database, sources and loads (% of the supply)")
+        print(f"{'shift':>9} {'rail':>4} {'loads':>6}   {'tile vias: model':>16} {'tool':>6} {'tool-model':>15}   "
+              f"{'top loads: tool-model':>21}   {'grid: model':>11} {'tool':>6}")
+        disagreement = 0.0
+        for check in checks:
+            tile_loads = np.array([layer == "M6" for layer in check["layers"]])
+            difference = (check["tool"] - check["model"]) * 100 / SUPPLY
+            disagreement = max(disagreement, np.abs(difference[tile_loads]).max())
+            print(f"{check['shift'][0]:4.0f},{check['shift'][1]:4.0f} {check['rail']:>4} {len(difference):6d}   "
+                  f"{100 * check['model'][tile_loads].max() / SUPPLY:16.3f} "
+                  f"{100 * check['tool'][tile_loads].max() / SUPPLY:6.3f} "
+                  f"{difference[tile_loads].min():7.3f} {difference[tile_loads].max():7.3f}   "
+                  f"{difference[~tile_loads].min():13.3f} {difference[~tile_loads].max():7.3f}   "
+                  f"{100 * check['model_worst'] / SUPPLY:11.3f} {100 * check['tool_worst'] / SUPPLY:6.3f}")
+        print(f"disagreement: {disagreement:.3f}% of the supply, the largest difference at any tile via")
+
+    failed = False
     for rail in RAILS:
         row = worst[rail]
-        verdict = "FAIL" if rail in failed else "pass"
+        verdict = "FAIL" if row["total_pct"] > arguments.limit_pct else "pass"
+        failed |= verdict == "FAIL"
         print(f"{verdict}  {rail} worst total drop {row['total_pct']:.3f}% (limit {arguments.limit_pct:g}%)")
+    if disagreement is not None:
+        for rail in RAILS:
+            margin = arguments.limit_pct - worst[rail]["total_pct"]
+            verdict = "FAIL" if margin < disagreement else "pass"
+            failed |= verdict == "FAIL"
+            print(f"{verdict}  {rail} margin {margin:.3f}% against the model's disagreement {disagreement:.3f}%")
     if failed:
         sys.exit(1)
 

@@ -7,9 +7,13 @@ abstract's header and pins and rewrites its obstructions: the tile's interior st
 on every metal layer that it uses, and in a band along the four edges the abstract holds the
 tile's real shapes:
 
-* every shape of a net that has a pin, clipped to the band, joins that pin's geometry (it is
-  the same net's metal, so the top may touch it);
-* every other shape (other nets' wires, special wires, cells) becomes an obstruction;
+* every shape of a net that has a pin, its minimum-area patches included, clipped to the band,
+  joins that pin's geometry (it is the same net's metal, so the top may touch it);
+* a pin net's shape that runs on into the interior keeps up to the layer's end-of-line width
+  past the band, under the interior's obstruction: cut at the band's edge, a piece shorter than
+  that width has line ends along its sides, which the top's detailed router checks against the
+  next track;
+* every other shape (other nets' wires and patches, special wires, cells) becomes an obstruction;
 * every via cut in the band becomes an obstruction on its cut layer.
 
 Run with `openroad -python`, with ABSTRACT_ODB (the routed tile), ABSTRACT_LEF_IN (the stock
@@ -48,6 +52,47 @@ def clip(rect, die):
     return (max(x0, die[0]), max(y0, die[1]), min(x1, die[2]), min(y1, die[3]))
 
 
+# wire opcodes (odb dbWireCodec.h)
+OPCODE_MASK, VIA_EXIT_TOP = 0x1F, 0x80
+PATH, SHORT, JUNCTION, X, Y, TECH_VIA, RECT = 0, 1, 2, 4, 5, 8, 14
+
+
+def patches(wire, tech):
+    """The wire's patches (DEF RECT) as (layer name, rect).
+
+    dbWirePathItr does not return them, and the Python dbWireDecoder cannot read their offsets,
+    so they are decoded here as getPrevPoint in dbWireCodec.h does: the offsets follow the
+    opcode, relative to the last point, on the last path's or via's layer.
+    """
+    found = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & OPCODE_MASK != RECT:
+            continue
+        x = y = layer = None
+        back = index - 1
+        while x is None or y is None or layer is None:
+            if back < 0:
+                sys.exit(f"abstract: net {wire.getNet().getName()} has a patch without a point")
+            opcode = wire.getOpcode(back)
+            code = opcode & OPCODE_MASK
+            if code == JUNCTION:
+                back = wire.getData(back)
+                continue
+            if code in (PATH, SHORT) and layer is None:
+                layer = odb.dbTechLayer_getTechLayer(tech, wire.getData(back))
+            elif code == X and x is None:
+                x = wire.getData(back)
+            elif code == Y and y is None:
+                y = wire.getData(back)
+            elif code == TECH_VIA and layer is None:
+                via = odb.dbTechVia_getTechVia(tech, wire.getData(back))
+                layer = via.getTopLayer() if opcode & VIA_EXIT_TOP else via.getBottomLayer()
+            back -= 1
+        dx0, dy0, dx1, dy1 = (wire.getData(index + offset) for offset in range(4))
+        found.append((layer.getName(), (x + dx0, y + dy0, x + dx1, y + dy1)))
+    return found
+
+
 def main():
     odb_path = os.environ["ABSTRACT_ODB"]
     lef_in = os.environ["ABSTRACT_LEF_IN"]
@@ -78,12 +123,22 @@ def main():
     pin_shapes = {}   # pin name -> [(layer, rect)]
     obstructions = []  # [(layer, rect)]
 
+    # end-of-line width of each metal layer
+    eol_width = {}
+    for layer in db.getTech().getLayers():
+        if layer.getType() == "ROUTING":
+            widths = [rule.getEolWidth() for rule in layer.getTechLayerEolKeepOutRules()]
+            widths += [rule.getEolWidth() for rule in layer.getTechLayerSpacingEolRules()]
+            eol_width[layer.getName()] = max(widths, default=0)
+
     def add(layer_name, rect, pin):
-        for part in in_band(rect):
-            if pin is not None and not layer_name.startswith("V"):
-                pin_shapes.setdefault(pin, []).append((layer_name, part))
-            else:
-                obstructions.append((layer_name, part))
+        parts = in_band(rect)
+        if pin is None or layer_name.startswith("V"):
+            obstructions.extend((layer_name, part) for part in parts)
+        elif parts:
+            reach = eol_width.get(layer_name, 0)
+            inner = (interior[0] + reach, interior[1] + reach, interior[2] - reach, interior[3] - reach)
+            pin_shapes.setdefault(pin, []).extend((layer_name, part) for part in subtract(clip(rect, die), inner))
 
     path = odb.dbWirePath()
     shape = odb.dbWirePathShape()
@@ -107,6 +162,10 @@ def main():
                             (vx + box.xMin(), vy + box.yMin(), vx + box.xMax(), vy + box.yMax()), pin)
                 else:
                     add(item.getTechLayer().getName(), (item.xMin(), item.yMin(), item.xMax(), item.yMax()), pin)
+
+        # minimum-area patches
+        for layer_name, rect in patches(wire, db.getTech()):
+            add(layer_name, rect, pin)
 
     for net in block.getNets():
         for swire in net.getSWires():

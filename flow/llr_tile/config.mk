@@ -33,6 +33,8 @@ export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/parasitics.tcl
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
+# the views' input slew limit, the library's own and sign-off's
+export VIEW_MAX_TRANSITION = 320
 
 # floorplan, sized from the synthesized cells with their scan flops
 export TILE_UTILIZATION = 52

@@ -5,3 +5,8 @@
 create_clock -name core_clk -period 941.176 [get_ports core_clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_propagated_clock [all_clocks]
+
+# The views' clock arcs take no slew, so they are written for the edge that the top's tile clock
+# drivers give at the pin (20 to 29 ps on the placed top). With an ideal edge the fast view
+# clocked the tile's flip-flops 14 ps early against a 130 ps edge at the pin.
+set_input_transition 25 [get_ports {core_clk ring_clk}]

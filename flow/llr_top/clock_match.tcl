@@ -3,6 +3,7 @@
 # registers and the four-register slices of each port came 91 ps before the mean of the port registers at the slow
 # corner. Each leaf branch that is early by more than CLOCK_MATCH_BAND gets a buffer at its root, one round at a
 # time, until every branch lies within the band of the mean. A late branch is only reported.
+source $::env(TOP_FLOW_DIR)/clock_cell.tcl
 set match_block [ord::get_db_block]
 set match_master [[ord::get_db] findMaster $::env(CLOCK_MATCH_CELL)]
 set match_band [expr {$::env(CLOCK_MATCH_BAND) * 1e-12}]
@@ -61,21 +62,14 @@ for {set round 1} {$round <= $::env(CLOCK_MATCH_ROUNDS)} {incr round} {
         incr sum_y $y
       }
     }
-    set inst [odb::dbInst_create $match_block $match_master "clock_match_$match_count"]
-    set branch [odb::dbNet_create $match_block "clock_match_net_$match_count"]
+    set inst [clock_cell $match_master "clock_match_$match_count" "clock_match_net_$match_count" $net \
+      [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
     incr match_count
-    $branch setSigType CLOCK
+    set branch [[$inst findITerm Y] getNet]
     foreach iterm $sinks {
       $iterm disconnect
       $iterm connect $branch
     }
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $branch
-    [$inst findITerm VDD] connect [$match_block findNet VDD]
-    [$inst findITerm VSS] connect [$match_block findNet VSS]
-    $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-    $inst setPlacementStatus PLACED
-    $inst setDoNotTouch true
   }
 }
 utl::info FLW 972 "clock match: $match_count buffers"

@@ -20,23 +20,18 @@ set tiles [lsort -integer -index 0 $tiles]
 set column_east [[[lindex $tiles 0 1] getBBox] xMax]
 set trunk_x [expr {($column_east + [$core xMax]) / 2}]
 
+source $::env(TOP_FLOW_DIR)/clock_cell.tcl
+
 # A buffer in the spine at height y, driving a new net; it is legalized with the tree's own buffers.
 set trunk_count 0
 proc trunk_buffer {input y} {
-  global trunk_block trunk_master trunk_x trunk_count trunk_clock
-  set inst [odb::dbInst_create $trunk_block $trunk_master "clock_trunk_${trunk_clock}_$trunk_count"]
-  set net [odb::dbNet_create $trunk_block "clock_trunk_${trunk_clock}_net_$trunk_count"]
+  global trunk_master trunk_x trunk_count trunk_clock
+  set name "clock_trunk_${trunk_clock}_$trunk_count"
+  set net_name "clock_trunk_${trunk_clock}_net_$trunk_count"
   incr trunk_count
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  # global_connect passes dont-touch cells by, so the supplies are tied here
-  [$inst findITerm VDD] connect [$trunk_block findNet VDD]
-  [$inst findITerm VSS] connect [$trunk_block findNet VSS]
-  $inst setLocation [expr {$trunk_x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-  $inst setDoNotTouch true
-  return $net
+  set inst [clock_cell $trunk_master $name $net_name $input [expr {$trunk_x - [$trunk_master getWidth] / 2}] \
+    [expr {$y - [$trunk_master getHeight] / 2}]]
+  return [[$inst findITerm Y] getNet]
 }
 
 # an edge of the trunk, with a repeater at least every hop

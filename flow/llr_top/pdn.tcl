@@ -75,6 +75,21 @@ set m7_span [expr {$spine_center - $west_center}]
 set m7_pitch [expr {$m7_span / round($m7_span / 10.0)}]
 set m7_offset [expr {$west_center - $m7_width - $m7_spacing / 2.0}]
 
+# Over the tile column a second set of M7 pairs lies halfway between those. At the worst bump offset on the 100 um
+# die they take a tile cell's VDD drop from 2.62% to 2.23% (drop sweep on the placed top); the top's own wires use
+# about 1% of M7's tracks over the tiles.
+set m7_extra_first ""
+set m7_extra_count 0
+for {set index 0} {$index < round($m7_span / $m7_pitch)} {incr index} {
+  set center [expr {$west_center + ($index + 0.5) * $m7_pitch}]
+  if {$center * $dbu > $column_west + 2 * $dbu && $center * $dbu < $column_east - 2 * $dbu} {
+    if {$m7_extra_first eq ""} {
+      set m7_extra_first [expr {$center - $m7_width - $m7_spacing / 2.0}]
+    }
+    incr m7_extra_count
+  }
+}
+
 # standard-cell grid and the mesh
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -83,6 +98,8 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offse
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset \
   -starts_with $m6_starts
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_extra_first \
+  -number_of_straps $m7_extra_count
 # M8 and M9 carry only power, so they are mostly metal: M8 at its largest width (2 um), M9 at 3 um, each pair 1 um
 # apart as the wide-metal spacing asks. Where a rail's bumps land in one column only, the current runs up to 100 um
 # along M9 to a tile.

@@ -2,9 +2,7 @@
 # insertion delay behind the pin. Each tile's clock pin therefore moves up its trunk to the last buffer whose output
 # is early enough, at both corners, for the tile's flip-flops to be clocked no later than the top's registers beside
 # it, with the tile's insertion delay from its Liberty view of each corner. The tile's tree and the trunk scale
-# differently between the corners, so the fast corner usually decides. CLOCK_TAP_WIRE (ps a corner) can allow for
-# the wire from the trunk to the pin, 30 ps at the fast corner. It is left at 0: one buffer further up, the tiles'
-# outputs into the retiming stage missed hold by 15 ps and their repair ran out of buffers after 10,881.
+# differently between the corners, so the fast corner usually decides.
 proc liberty_insertion {path pin} {
   set file [open $path]
   set text [read $file]
@@ -43,6 +41,7 @@ foreach inst [$block getInsts] {
 }
 
 set corners {slow fast}
+set taps {}
 foreach clock $::env(CLOCK_TRUNK_PORTS) {
   set insertion {}
   foreach corner $corners {
@@ -71,7 +70,7 @@ foreach clock $::env(CLOCK_TRUNK_PORTS) {
     set target {}
     foreach corner $corners {
       set mean [expr {[::tcl::mathop::+ {*}[lmap value $values {dict get $value $corner}]] / double([llength $values])}]
-      dict set target $corner [expr {$mean - [dict get $insertion $corner] - [dict get $::env(CLOCK_TAP_WIRE) $corner] * 1e-12}]
+      dict set target $corner [expr {$mean - [dict get $insertion $corner]}]
     }
 
     # up from the pin to the trunk, then along the trunk to its root
@@ -96,7 +95,125 @@ foreach clock $::env(CLOCK_TRUNK_PORTS) {
     }
     $clock_pin disconnect
     $clock_pin connect $chosen
+    lappend taps [list $tile $clock $target]
     utl::info FLW 962 "[$tile getName] $clock: tile pin wanted by [format %.0f [expr {[dict get $target slow] * 1e12}]] ps slow and [format %.0f [expr {[dict get $target fast] * 1e12}]] ps fast, on [$chosen getName]"
   }
 }
 
+# The trunk buffer's output alone leaves out the wire to the tile's pin, up to 43 ps with a 130 ps edge, which the
+# tile's view (written for a sharp edge) does not see, so the tile's flip-flops came about 15 ps later in flat timing
+# than the view said. Each tile clock pin therefore gets a driver of CLOCK_TAP_DRIVER_CELL beside it, and the
+# driver's input moves up the trunk, one buffer a round, until the pin itself is early enough at both corners.
+proc pin_arrival {iterm clock corner} {
+  set pin [lindex [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] 0]
+  return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock $corner]
+}
+
+source $::env(TOP_FLOW_DIR)/clock_cell.tcl
+set driver_master [[ord::get_db] findMaster $::env(CLOCK_TAP_DRIVER_CELL)]
+set drivers {}
+foreach tap $taps {
+  lassign $tap tile clock target
+  set clock_pin [$tile findITerm $clock]
+  set pin_box [$clock_pin getBBox]
+  set name "clock_tap_[llength $drivers]"
+  set driver [clock_cell $driver_master $name "${name}_net" [$clock_pin getNet] [expr {[$pin_box xMax] + 500}] \
+    [$pin_box yMin]]
+  $clock_pin disconnect
+  $clock_pin connect [[$driver findITerm Y] getNet]
+  lappend drivers [list $tile $clock $target $driver]
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set moved 0
+  foreach entry $drivers {
+    lassign $entry tile clock target driver
+    set late 0
+    foreach corner $corners {
+      if {[pin_arrival [$tile findITerm $clock] $clock $corner] > [dict get $target $corner]} {
+        set late 1
+      }
+    }
+    set input [[$driver findITerm A] getNet]
+    set buffer [driver_inst $input]
+    if {$late && $buffer ne "" && [string match clock_trunk_* [$buffer getName]]} {
+      $driver setDoNotTouch false
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect [[$buffer findITerm A] getNet]
+      $driver setDoNotTouch true
+      incr moved
+    }
+  }
+  utl::info FLW 963 "tile clock drivers, round $round: $moved moved up the trunk"
+  if {!$moved} {
+    break
+  }
+}
+
+# A trunk hop is 35 to 50 ps, so the tap alone can leave a tile that much early, which costs the tile's inputs
+# their setup. Buffers of CLOCK_TAP_TRIM_CELL then go in ahead of the driver, one a round, while the pin stays
+# early enough at both corners.
+proc tap_late {tile clock target} {
+  foreach corner {slow fast} {
+    if {[pin_arrival [$tile findITerm $clock] $clock $corner] > [dict get $target $corner]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set trim_master [[ord::get_db] findMaster $::env(CLOCK_TAP_TRIM_CELL)]
+set trim_count 0
+set open $drivers
+for {set round 1} {$round <= 4 && [llength $open]} {incr round} {
+  set tried {}
+  foreach entry $open {
+    lassign $entry tile clock target driver
+    set input [[$driver findITerm A] getNet]
+    set name "clock_tap_trim_$trim_count"
+    incr trim_count
+    set trim [clock_cell $trim_master $name "${name}_net" $input {*}[$driver getLocation]]
+    $driver setDoNotTouch false
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect [[$trim findITerm Y] getNet]
+    $driver setDoNotTouch true
+    lappend tried [list $entry $trim $input]
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set open {}
+  foreach attempt $tried {
+    lassign $attempt entry trim input
+    lassign $entry tile clock target driver
+    if {[tap_late $tile $clock $target]} {
+      set net [[$trim findITerm Y] getNet]
+      $driver setDoNotTouch false
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $input
+      $driver setDoNotTouch true
+      $trim setDoNotTouch false
+      odb::dbInst_destroy $trim
+      odb::dbNet_destroy $net
+    } else {
+      lappend open $entry
+    }
+  }
+  utl::info FLW 965 "tile clock trims, round $round: [llength $tried] tried, [llength $open] kept"
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+foreach entry $drivers {
+  lassign $entry tile clock target driver
+  set clock_pin [$tile findITerm $clock]
+  set pin [lindex [get_pins [$tile getName]/$clock] 0]
+  set times {}
+  foreach corner $corners {
+    lappend times [format "%s %.0f ps (wanted %.0f)" $corner [expr {[pin_arrival $clock_pin $clock $corner] * 1e12}] \
+      [expr {[dict get $target $corner] * 1e12}]]
+  }
+  utl::info FLW 964 "[$tile getName] $clock from [[[$driver findITerm A] getNet] getName]: [join $times {, }], edge [format %.0f [expr {[get_property $pin slew_max_rise]}]] ps"
+}
+estimate_parasitics -placement
