@@ -701,6 +701,40 @@ Top registers (unit 8)
      - --
      - [7:0] ``free`` on VC v
 
+Register map and collisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*Ring register map* lists every register of every node with its address, fields, bit positions,
+access type and reset value, read-only ones included. It is generated from the RTL, and the
+testbench's ring run checks the RTL against it.
+
+No register clears on a read, and none is write-one-to-clear. The response to a write carries the
+register as read in the cycle of the write, before the write takes effect. When a ring access and
+a hardware update meet on a register in the same ``core_clk`` cycle, the outcome is as follows
+(*Ring register map*, "Collisions").
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - access in the cycle of an update
+     - outcome
+   * - counters
+     - write
+     - the written value is kept and the event is not counted
+   * - counters
+     - read
+     - the value before the event is returned; the event is counted
+   * - ``SEQ_STATUS``, ``CREDITS[v]``, ``POOL_FREE[v]``
+     - write
+     - the write is ignored and the hardware's value stands
+   * - ``SEQ_STATUS``, ``CREDITS[v]``, ``POOL_FREE[v]``
+     - read
+     - the value before the update is returned
+   * - ``CONTROL``, ``REPLAY_TIMEOUT``, ``LOAN_THRESHOLD``, ``POOL_CONTROL``
+     - --
+     - only the ring writes them, so nothing can meet a write
+
 Resets
 ------
 

@@ -1688,6 +1688,243 @@ module llr_top_tb;
     ring_check(port, REG_LOAN_THRESHOLD, 32'(LOAN_THRESHOLD_RESET), "LOAN_THRESHOLD", 32'hFF);
   endtask
 
+  // ring register map
+  `include "llr_ring_map.svh"
+
+  localparam int STRAY_WORDS = 1200;
+
+  function automatic bit map_holds(input int index, input int unit);
+    return MAP_NODE[index] == MAP_TILE ? unit < MAP_TILE_UNITS : unit == MAP_POOL_UNIT;
+  endfunction
+
+  function automatic int map_find(input int node, input logic [7:0] address);
+    for (int index = 0; index < MAP_SIZE; index++)
+      if (MAP_NODE[index] == node && MAP_ADDRESS[index] == address)
+        return index;
+    fail($sformatf("ring map: no register at 0x%02h of node type %0d", address, node));
+    return 0;
+  endfunction
+
+  // status fields and counters as the model has them
+  function automatic logic [31:0] model_register(input int unit, input logic [7:0] address);
+    int vc;
+    int free;
+    if (unit == MAP_POOL_UNIT) begin
+      if (address < REG_POOL_FREE_BASE || address >= REG_POOL_FREE_BASE + 8'(VC_COUNT))
+        return '0;
+      vc = int'(address - REG_POOL_FREE_BASE);
+      free = CREDIT_CEILING;
+      for (int port = 0; port < PORTS; port++)
+        free -= held[port][vc];
+      return 32'(free);
+    end
+    vc = int'(address[4:0]);
+    case (address)
+      REG_SEQ_STATUS: return {7'd0, rx_wait[unit], rx_ack[unit], rx_expected[unit]};
+      REG_CRC_ERRORS: return 32'(count_crc[unit]);
+      REG_SEQ_ERRORS: return 32'(count_seq[unit]);
+      REG_DUPLICATES: return 32'(count_duplicate[unit]);
+      REG_FRAMING_ERRORS: return 32'(count_framing[unit]);
+      REG_PORT_ERRORS: return 32'(count_port[unit]);
+      REG_REPLAY_REQUESTS: return 32'(count_replay[unit]);
+      REG_CONTROL_FLITS: return 32'(count_control[unit]);
+      default: ;
+    endcase
+    if (address[7:5] == REG_COMMITTED_BASE[7:5])
+      return 32'(count_committed[unit][vc]);
+    if (address[7:5] == REG_DROPPED_BASE[7:5])
+      return 32'(count_dropped[unit][vc]);
+    if (address[7:5] == REG_CREDITS_BASE[7:5])
+      return {16'd0, 8'd0, 8'(held[unit][vc])};
+    return '0;
+  endfunction
+
+  function automatic void model_counter_set(input int unit, input logic [7:0] address, input logic [31:0] value);
+    int vc;
+    vc = int'(address[4:0]);
+    case (address)
+      REG_CRC_ERRORS: count_crc[unit] = int'(value);
+      REG_SEQ_ERRORS: count_seq[unit] = int'(value);
+      REG_DUPLICATES: count_duplicate[unit] = int'(value);
+      REG_FRAMING_ERRORS: count_framing[unit] = int'(value);
+      REG_PORT_ERRORS: count_port[unit] = int'(value);
+      REG_REPLAY_REQUESTS: count_replay[unit] = int'(value);
+      REG_CONTROL_FLITS: count_control[unit] = int'(value);
+      default:
+        if (address[7:5] == REG_COMMITTED_BASE[7:5])
+          count_committed[unit][vc] = int'(value);
+        else if (address[7:5] == REG_DROPPED_BASE[7:5])
+          count_dropped[unit][vc] = int'(value);
+        else
+          fail($sformatf("ring map: 0x%02h is not a counter the model keeps", address));
+    endcase
+  endfunction
+
+  // the map's fixed bits, with the live ones from the model
+  function automatic logic [31:0] map_expected(input int index, input int unit);
+    return (MAP_RESET[index] & ~MAP_LIVE[index]) | (model_register(unit, MAP_ADDRESS[index]) & MAP_LIVE[index]);
+  endfunction
+
+  task automatic map_check(input int unit, input int index, input logic [31:0] expected, input string when);
+    logic [31:0] value;
+    ring_read(unit, MAP_ADDRESS[index], value);
+    if (value !== expected)
+      fail($sformatf("ring map: unit %0d %s (0x%02h) %s reads 0x%08h, expected 0x%08h", unit, MAP_NAME[index],
+                     MAP_ADDRESS[index], when, value, expected));
+  endtask
+
+  // reset values
+  // A tile exports its pending credits within cycles of the reset, so CREDITS is read against the model, and
+  // the credits that the map has pending and held at reset must be those the partner now holds.
+  task automatic map_reset_check();
+    logic [31:0] expected;
+    for (int unit = 0; unit <= MAP_POOL_UNIT; unit++)
+      for (int index = 0; index < MAP_SIZE; index++) begin
+        if (!map_holds(index, unit))
+          continue;
+        expected = MAP_RESET[index];
+        if (MAP_NODE[index] == MAP_TILE && MAP_ADDRESS[index][7:5] == REG_CREDITS_BASE[7:5]) begin
+          expected = map_expected(index, unit);
+          if (int'(MAP_RESET[index][15:8]) + int'(MAP_RESET[index][7:0]) != int'(expected[7:0]))
+            fail($sformatf("ring map: %s resets to 0x%08h, which does not add up to the %0d credits exported",
+                           MAP_NAME[index], MAP_RESET[index], expected[7:0]));
+        end
+        map_check(unit, index, expected, "after reset");
+      end
+  endtask
+
+  // writability: every bit turned from its value, read back, then restored
+  task automatic map_write_check(input int unit);
+    logic [31:0] current [MAP_SIZE];
+    for (int index = 0; index < MAP_SIZE; index++)
+      if (map_holds(index, unit)) begin
+        current[index] = map_expected(index, unit);
+        ring_write(unit, MAP_ADDRESS[index], ~current[index]);
+      end
+    for (int index = 0; index < MAP_SIZE; index++)
+      if (map_holds(index, unit))
+        map_check(unit, index, (~current[index] & MAP_WRITABLE[index]) | (current[index] & ~MAP_WRITABLE[index]),
+                  MAP_ACCESS[index] == MAP_RW ? "after a write" : "after a write it ignores");
+
+    // in reverse, so that CONTROL enables loans again only after LOAN_THRESHOLD is back
+    for (int index = MAP_SIZE - 1; index >= 0; index--)
+      if (map_holds(index, unit) && MAP_ACCESS[index] == MAP_RW)
+        ring_write(unit, MAP_ADDRESS[index], current[index]);
+  endtask
+
+  // collisions
+  // The response to a write carries the counter as it stood in the write's cycle. With the model's count of every
+  // event since, the written value, what the write found and what is read at rest give the events lost: the one
+  // in the write's own cycle, if there was one.
+  task automatic collide_write(input int unit, input int index, input logic [31:0] written, output logic [31:0] found);
+    int status;
+    if (!MAP_WRITE_WINS[index])
+      fail($sformatf("ring map: %s has no collision rule", MAP_NAME[index]));
+    ring_access(8'(unit), MAP_ADDRESS[index], 1'b1, written, status, found);
+    if (status != int'(RING_OK))
+      fail($sformatf("ring: write of unit %0d %s answered with status %0d", unit, MAP_NAME[index], status));
+  endtask
+
+  task automatic collide_result(input int unit, input int index, input logic [31:0] written, input logic [31:0] found,
+                                output int lost);
+    logic [31:0] value;
+    logic [31:0] missing;
+    ring_read(unit, MAP_ADDRESS[index], value);
+    missing = written + model_register(unit, MAP_ADDRESS[index]) - found - value;
+    lost = int'(missing);
+    if (missing > 32'd1)
+      fail($sformatf("ring: unit %0d %s written 0x%08h during events reads 0x%08h, %0d events from the write on",
+                     unit, MAP_NAME[index], written, value, model_register(unit, MAP_ADDRESS[index]) - found));
+    model_counter_set(unit, MAP_ADDRESS[index], value);
+  endtask
+
+  // a stray word in every cycle, so that each write meets an event
+  task automatic collide_every_cycle();
+    int index;
+    int lost;
+    int start [PORTS];
+    logic [31:0] written [PORTS];
+    logic [31:0] found [PORTS];
+    index = map_find(MAP_TILE, REG_FRAMING_ERRORS);
+    for (int port = 0; port < PORTS; port++) begin
+      start[port] = count_framing[port];
+      partner_gap[port] = 0;
+      for (int word = 0; word < STRAY_WORDS; word += 3)
+        inject(port, INJECT_STRAY, 3);
+    end
+    wait_cycles(32);
+    for (int unit = 0; unit < MAP_TILE_UNITS; unit++) begin
+      written[unit] = {8'(unit), 24'hF0_0000};
+      collide_write(unit, index, written[unit], found[unit]);
+    end
+    for (int port = 0; port < PORTS; port++)
+      wait_quiet(port);
+    for (int unit = 0; unit < MAP_TILE_UNITS; unit++) begin
+      if (int'(found[unit]) <= start[unit] || int'(found[unit]) >= count_framing[unit] - 1)
+        fail($sformatf("ring: unit %0d FRAMING_ERRORS written outside the stray words", unit));
+      collide_result(unit, index, written[unit], found[unit], lost);
+      if (lost != 1)
+        fail($sformatf("ring: unit %0d FRAMING_ERRORS written during an event in every cycle lost %0d events", unit,
+                       lost));
+    end
+  endtask
+
+  // commits on one VC every fourth cycle, VC after VC until some write has met one
+  task automatic collide_commits();
+    int index;
+    int lost;
+    int met;
+    logic [31:0] written [PORTS];
+    logic [31:0] found [PORTS];
+    met = 0;
+    for (int vc = 0; vc < VC_COUNT && met == 0; vc++) begin
+      index = map_find(MAP_TILE, REG_COMMITTED_BASE + 8'(vc));
+      traffic('1, 1 << vc, 0, 0);
+      wait_cycles(200);
+      for (int unit = 0; unit < MAP_TILE_UNITS; unit++) begin
+        written[unit] = {8'(unit), 8'(vc), 16'hC000};
+        collide_write(unit, index, written[unit], found[unit]);
+      end
+      drain();
+      for (int unit = 0; unit < MAP_TILE_UNITS; unit++) begin
+        collide_result(unit, index, written[unit], found[unit], lost);
+        met += lost;
+      end
+    end
+    if (met == 0)
+      fail("ring: no COMMITTED write met a commit in its cycle");
+  endtask
+
+  // every counter of every tile written during traffic with errors
+  task automatic collide_traffic();
+    int lost;
+    logic [31:0] written [PORTS][MAP_SIZE];
+    logic [31:0] found [PORTS][MAP_SIZE];
+    traffic('1, (1 << VC_COUNT) - 1, 0, 100);
+    wait_cycles(200);
+    for (int unit = 0; unit < MAP_TILE_UNITS; unit++)
+      for (int index = 0; index < MAP_SIZE; index++) begin
+        if (!map_holds(index, unit) || !MAP_WRITE_WINS[index])
+          continue;
+        if (injections[unit].size() == 0)
+          case (random_range(0, 5))
+            0: inject(unit, INJECT_CRC);
+            1: inject(unit, INJECT_DUPLICATE, random_range(0, 3));
+            2: inject(unit, INJECT_AHEAD_EDGE, random_range(0, VC_COUNT - 1));
+            3: inject(unit, INJECT_STRAY, random_range(1, 3));
+            4: inject(unit, INJECT_VC_RANGE, random_range(VC_COUNT, 15));
+            default: inject(unit, INJECT_BEHIND_EDGE, random_range(0, VC_COUNT - 1));
+          endcase
+        written[unit][index] = {8'(unit), 8'(MAP_ADDRESS[index]), 16'(random64())};
+        collide_write(unit, index, written[unit][index], found[unit][index]);
+      end
+    drain();
+    for (int unit = 0; unit < MAP_TILE_UNITS; unit++)
+      for (int index = 0; index < MAP_SIZE; index++)
+        if (map_holds(index, unit) && MAP_WRITE_WINS[index])
+          collide_result(unit, index, written[unit][index], found[unit][index], lost);
+  endtask
+
   // crc check against the reference model's vectors
   task automatic crc_self_check();
     int file;
@@ -2404,30 +2641,17 @@ module llr_top_tb;
     check_conservation();
   endtask
 
-  // every register of the ring
+  // every register of the ring, from the ring map
   task automatic test_ring();
     int status;
     logic [31:0] value;
     logic [7:0] unlisted [8];
     int first_status;
     int second_status;
-    logic [31:0] written;
-    int count_before;
-    int count_after;
     wait_credits();
     wait_cycles(64);
 
-    // reset values
-    for (int port = 0; port < PORTS; port++) begin
-      check_defaults(port);
-      check_counters(port, port == 0 || port == PORTS - 1);
-      if (port == 0 || port == PORTS - 1)
-        check_credit_registers(port);
-    end
-    ring_check(RING_TOP_UNIT, REG_POOL_ID, {8'd0, 8'(POOL_CREDITS), DESIGN_VERSION, 8'(VC_COUNT)}, "POOL_ID");
-    ring_check(RING_TOP_UNIT, REG_POOL_CONTROL, 32'(LOAN_LIMIT_RESET), "POOL_CONTROL", 32'hFF);
-    for (int vc = 0; vc < VC_COUNT; vc++)
-      ring_check(RING_TOP_UNIT, REG_POOL_FREE_BASE + 8'(vc), 32'(POOL_CREDITS), $sformatf("POOL_FREE[%0d]", vc));
+    map_reset_check();
 
     // addresses and units that do not exist
     unlisted = '{8'h0C, 8'h3F, REG_COMMITTED_BASE + 8'(VC_COUNT), 8'h5F, REG_DROPPED_BASE + 8'(VC_COUNT), 8'h7F,
@@ -2455,62 +2679,11 @@ module llr_top_tb;
         fail($sformatf("ring: unit %0d answered with status %0d, expected 2", unit, status));
     end
 
-    // read-only registers ignore writes
-    for (int port = 0; port < PORTS; port += 3) begin
-      ring_write(port, REG_TILE_ID, 32'h5A5A_5A5A);
-      ring_write(port, REG_SEQ_STATUS, 32'hFFFF_FFFF);
-      ring_write(port, REG_CREDITS_BASE + 8'(port % VC_COUNT), 32'h0000_FFFF);
-      check_defaults(port);
-      ring_check(port, REG_SEQ_STATUS, {7'd0, rx_wait[port], rx_ack[port], rx_expected[port]}, "SEQ_STATUS");
-      ring_check(port, REG_CREDITS_BASE + 8'(port % VC_COUNT), {16'd0, 8'd0, 8'(held[port][port % VC_COUNT])},
-                 "CREDITS");
-    end
-    ring_write(RING_TOP_UNIT, REG_POOL_ID, 32'h0);
-    ring_write(RING_TOP_UNIT, REG_POOL_FREE_BASE + 8'd2, 32'h0);
-    ring_check(RING_TOP_UNIT, REG_POOL_ID, {8'd0, 8'(POOL_CREDITS), DESIGN_VERSION, 8'(VC_COUNT)}, "POOL_ID");
-    ring_check(RING_TOP_UNIT, REG_POOL_FREE_BASE + 8'd2, 32'(POOL_CREDITS), "POOL_FREE[2]");
-
-    // read-write registers
-    for (int port = 0; port < PORTS; port += PORTS - 1) begin
-      ring_write(port, REG_CONTROL, 32'h0);
-      ring_check(port, REG_CONTROL, 32'h0, "CONTROL", 32'h1);
-      for (int polarity = 0; polarity < 2; polarity++) begin
-        logic [15:0] pattern;
-        pattern = (16'h1234 + 16'(port)) ^ {16{polarity == 1}};
-        ring_write(port, REG_REPLAY_TIMEOUT, 32'(pattern));
-        ring_check(port, REG_REPLAY_TIMEOUT, 32'(pattern), "REPLAY_TIMEOUT", 32'hFFFF);
-        ring_write(port, REG_LOAN_THRESHOLD, 32'(pattern[7:0] ^ 8'hA5));
-        ring_check(port, REG_LOAN_THRESHOLD, 32'(pattern[7:0] ^ 8'hA5), "LOAN_THRESHOLD", 32'hFF);
-      end
-      ring_write(port, REG_CONTROL, 32'h1);
-      ring_write(port, REG_REPLAY_TIMEOUT, 32'(REPLAY_TIMEOUT_RESET));
-      ring_write(port, REG_LOAN_THRESHOLD, 32'(LOAN_THRESHOLD_RESET));
-      check_defaults(port);
-    end
-    ring_write(RING_TOP_UNIT, REG_POOL_CONTROL, 32'h07);
-    ring_check(RING_TOP_UNIT, REG_POOL_CONTROL, 32'h07, "POOL_CONTROL", 32'hFF);
-    ring_write(RING_TOP_UNIT, REG_POOL_CONTROL, 32'(LOAN_LIMIT_RESET));
-
-    // counters take written values
-    for (int port = 0; port < PORTS; port++) begin
-      for (int addr = REG_CRC_ERRORS; addr <= REG_CONTROL_FLITS; addr++) begin
-        if (port != 0 && port != PORTS - 1 && addr != REG_CRC_ERRORS + port % 7)
-          continue;
-        written = {8'(port), 8'(addr), 16'hC3A5};
-        ring_write(port, 8'(addr), written);
-        ring_check(port, 8'(addr), written, $sformatf("counter 0x%02h", addr));
-        ring_write(port, 8'(addr), 32'd0);
-      end
-    end
-    for (int vc = 0; vc < VC_COUNT; vc++) begin
-      ring_write(3, REG_COMMITTED_BASE + 8'(vc), 32'(vc * 1000 + 7));
-      ring_check(3, REG_COMMITTED_BASE + 8'(vc), 32'(vc * 1000 + 7), $sformatf("COMMITTED[%0d]", vc));
-      ring_write(3, REG_DROPPED_BASE + 8'(vc), 32'(vc * 1000 + 9));
-      ring_check(3, REG_DROPPED_BASE + 8'(vc), 32'(vc * 1000 + 9), $sformatf("DROPPED[%0d]", vc));
-      ring_write(3, REG_COMMITTED_BASE + 8'(vc), 32'd0);
-      ring_write(3, REG_DROPPED_BASE + 8'(vc), 32'd0);
-    end
-    check_counters(3, 1'b1);
+    // writability
+    for (int unit = 0; unit <= MAP_POOL_UNIT; unit++)
+      map_write_check(unit);
+    for (int port = 0; port < PORTS; port++)
+      check_counters(port, 1'b1);
 
     // counters wrap at 32 bits
     ring_write(1, REG_COMMITTED_BASE + 8'd2, 32'hFFFF_FFFE);
@@ -2567,22 +2740,12 @@ module llr_top_tb;
     if (second_status != int'(RING_BUSY))
       fail($sformatf("ring: request during another answered with status %0d, expected 3", second_status));
 
-    // a counter written while it counts
-    traffic(8'h10, 16'h0008, 0, 0);
-    wait_cycles(300);
-    count_before = count_committed[4][3];
-    ring_write(4, REG_COMMITTED_BASE + 8'd3, 32'h4000_0000);
-    count_after = count_committed[4][3];
-    wait_cycles(200);
-    partner_new[4] = 1'b0;
-    wait_quiet(4);
-    ring_read(4, REG_COMMITTED_BASE + 8'd3, value);
-    if (value + 32'd1 < 32'h4000_0000 + 32'(count_committed[4][3] - count_after) ||
-        value > 32'h4000_0000 + 32'(count_committed[4][3] - count_before) + 32'd1)
-      fail($sformatf("ring: COMMITTED[3] written during traffic reads 0x%08h, expected 0x%08h to 0x%08h", value,
-                     32'h4000_0000 + 32'(count_committed[4][3] - count_after),
-                     32'h4000_0000 + 32'(count_committed[4][3] - count_before)));
-    count_committed[4][3] = int'(value);
+    // writes that meet counter events
+    collide_every_cycle();
+    collide_commits();
+    collide_traffic();
+    for (int port = 0; port < PORTS; port++)
+      check_counters(port, 1'b1);
 
     // accesses during traffic on every port
     traffic('1, (1 << VC_COUNT) - 1, 50, 50);
