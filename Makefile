@@ -17,8 +17,8 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/llr_top/config.mk
 SIGNOFF = signoff run
 
 .PHONY: all ci model model-python bench coverage mutants early floorplan-check \
-        tile-synth tile-place tile tile-views tile-views-placed top-synth top-place top top-flow top-eco top-eco-timing handoff signoff \
-        scan-shift reset-sim own-checks drop-sweep toggle-rates clean
+        port-budgets tile-synth tile-place tile tile-views tile-views-placed top-synth top-place top top-flow top-eco top-eco-timing handoff signoff \
+        scan-shift reset-sim own-checks drop-sweep toggle-rates ring-map clean
 
 all: tile top
 
@@ -47,6 +47,10 @@ coverage:
 mutants:
 	$(SIGNOFF) signoff/llr_top.toml --only mutants -j $(THREADS) --out build/signoff/mutants_top
 	$(SIGNOFF) signoff/llr_tile.toml --only mutants -j $(THREADS) --out build/signoff/mutants_tile
+
+# ring register map, generated from the RTL; ring-map CHECK=1 compares instead of writing
+ring-map:
+	python3 scripts/ring_map.py $(if $(CHECK),--check)
 
 # tile
 
@@ -101,21 +105,39 @@ top: tile
 # the top alone, on the tile's views as they stand
 top-flow:
 	$(TOP_FLOW) finish
-	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory top-eco top-eco-timing
 	cp $(TOP_RESULTS)/llr_top_bumps.toml signoff/llr_top_bumps.toml
 
-# scripted ECO on the routed top: port net names and the supplies of dont-touch cells (eco_names.tcl)
+# scripted ECO on the routed top: port net names and the supplies of dont-touch cells (eco_names.tcl); its result is
+# kept as 6_2_eco_names.odb, where the timing ECO starts
 top-eco:
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/llr_top/eco_names.tcl RUN_LOG_NAME_STEM=eco_names
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_2_eco_names.odb
 
-# scripted ECO on the routed top: hold, slew and setup repair on sign-off's own parasitics (eco_timing.tcl), then
-# the GDS again. Not yet part of top-flow: its one run (on top-flow-13) has no sign-off run of its own.
+# scripted ECO on the routed top: hold, slew and setup repair on sign-off's own parasitics of 6_2_eco_names.odb
+# (eco_timing.tcl), then the GDS again. Flat timing derates a tile's own clock and data paths, which its view can't
+# carry, and read hold into a tile about 9 ps worse than the view (func, FF); the hold margin covers that.
 ECO_PARASITICS := build/signoff/top_eco_parasitics
 top-eco-timing:
-	$(SIGNOFF) signoff/llr_top.toml --only parasitics --out $(ECO_PARASITICS)
+	cp $(TOP_RESULTS)/6_2_eco_names.odb $(TOP_RESULTS)/6_final.odb
+	$(SIGNOFF) signoff/llr_top.toml --only parasitics -D top_work=$(patsubst $(ROOT)/%,%,$(FLOW_WORK)) \
+	  --out $(ECO_PARASITICS)
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/llr_top/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
-	  ECO_SPEF_DIR=$(ROOT)/$(ECO_PARASITICS)/parasitics ECO_HOLD_MARGIN=8 ECO_MAX_SLEW=320
+	  ECO_SPEF_DIR=$(ROOT)/$(ECO_PARASITICS)/parasitics ECO_HOLD_MARGIN=15 ECO_MAX_SLEW=320
 	$(TOP_FLOW) do-gds
+
+# The tile's port budgets that the top leaves, read on the top's database at the slow corner: placed, with the
+# clocks ideal, or routed, with sign-off's parasitics and the tile's clock insertion added to its clock pin.
+BUDGET_STAGE ?= 3_place
+BUDGET_SPEF ?=
+BUDGET_PROPAGATED ?= 0
+BUDGET_TILE_INSERTION ?= 0
+port-budgets:
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/port_budgets.tcl RUN_LOG_NAME_STEM=port_budgets \
+	  BUDGET_DB=$(TOP_RESULTS)/$(BUDGET_STAGE).odb BUDGET_SDC=$(ROOT)/constraints/llr_top_func.sdc \
+	  BUDGET_SPEF=$(BUDGET_SPEF) BUDGET_PROPAGATED=$(BUDGET_PROPAGATED) BUDGET_TILE_INSERTION=$(BUDGET_TILE_INSERTION) \
+	  BUDGET_UNCERTAINTY=28 BUDGET_OUT=$(ROOT)/build/port_budgets_$(BUDGET_STAGE).tsv
+	cat build/port_budgets_$(BUDGET_STAGE).tsv
 
 # checks on the placed design
 
@@ -141,9 +163,12 @@ scan-shift:
 reset-sim:
 	python3 scripts/reset_sim.py --work build/reset_sim
 
-# the tile's drop at every offset of the bump array, from the tile's sign-off run and the top's grid
+# the tile's drop at every offset of the bump array, from the tile's sign-off run and the top's grid, with the top's
+# own cells at their power in the top's sign-off run (the virus run)
 drop-sweep:
-	python3 scripts/drop_sweep.py --threads $(THREADS)
+	python3 scripts/drop_sweep.py --threads $(THREADS) --top-mw $$(python3 -c "import json; \
+	  figures = json.load(open('build/signoff/llr_top/report.json'))['figures']; \
+	  print(figures['power_mw'] - figures['macro_power_mw'])")
 
 toggle-rates:
 	python3 scripts/toggle_rates.py --threads $(THREADS)
@@ -157,31 +182,128 @@ own-checks:
 
 # hand-off views for chip integration, from the final databases and each level's sign-off run
 HANDOFF := build/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_THREADS ?= 4
+HANDOFF_OPENROAD = openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit
+HANDOFF_LEVELS := llr_tile llr_top
+HANDOFF_MODES := func shift
+HANDOFF_SIGNOFF_CORNERS := SS TT FF
+RING_MAP := doc/ring_map.rst
+# the slew limit of both levels and of the kit
+HANDOFF_MAX_TRANSITION := 320
+# The kit's tie cells carry no max_capacitance, so a tied output takes the port buffer's.
+HANDOFF_TIED_LIKE := BUFx2_ASAP7_75t_R/Y
+
+# the platform's NLDM files of one sign-off corner, for the Vt of both levels
+KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+kit_liberty = $(foreach vt,RVT LVT,$(addprefix $(KIT_LIBERTY)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+view_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typ,fast))
+level_results = $(FLOW_WORK)/results/asap7/$(1)/base
+# the top's views time the tiles through the tile's hand-off Liberty of the same corner
+handoff_libraries = $(call kit_liberty,$(2)) \
+  $(if $(filter llr_top,$(1)),$(HANDOFF)/llr_tile/llr_tile_$(call view_corner,$(2)).lib)
+
+HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS), \
+  $(addprefix $(call level_results,$(level))/,6_final.odb 6_final.gds 6_final.v) \
+  $(addprefix build/signoff/$(level)/,report.json $(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),parasitics/$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),timing/$(mode)/$(corner)/setup.rpt \
+      timing/$(mode)/$(corner)/hold.rpt)) \
+    ir/VDD.log ir/VSS.log ir/VDD.voltage.csv ir/VSS.voltage.csv) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc)) \
+  $(TILE_RESULTS)/llr_tile.lef flow/llr_tile/views.sdc flow/llr_top/handoff_clocks.tcl \
+  $(foreach corner,$(HANDOFF_SIGNOFF_CORNERS),$(call kit_liberty,$(corner))) \
+  build/flat_timing/summary.txt $(or $(wildcard runs/images/*drop*.png),runs/images/*drop*.png) \
+  $(RING_MAP) doc/interface.rst doc/integration.rst
+
+# One level's Liberty at one corner, in a session of its own with only that corner's libraries: with several
+# corners loaded, the fast view takes the slow corner's delays. The SDC holds clocks only, without a driving
+# cell, and the parasitics are sign-off's.
+define handoff_liberty
+	HANDOFF_LIBRARIES="$(call handoff_libraries,$(1),$(2))" HANDOFF_ODB=$(call level_results,$(1))/6_final.odb \
+	  HANDOFF_SDC=$(3) HANDOFF_SPEF=build/signoff/$(1)/parasitics/$(2).spef \
+	  HANDOFF_LIBRARY_NAME=$(1)_$(call view_corner,$(2)) HANDOFF_CELL=$(1) \
+	  HANDOFF_LIBERTY=$(HANDOFF_WORK)/$(1)_$(call view_corner,$(2)).lib \
+	  $(HANDOFF_OPENROAD) flow/llr_top/handoff_liberty.tcl > $(HANDOFF)/logs/$(1)_$(call view_corner,$(2)).log 2>&1 \
+	  || { tail -5 $(HANDOFF)/logs/$(1)_$(call view_corner,$(2)).log; exit 1; }
+	python3 flow/common/pin_limits.py --liberty $(HANDOFF_WORK)/$(1)_$(call view_corner,$(2)).lib \
+	  --out $(HANDOFF)/$(1)/$(1)_$(call view_corner,$(2)).lib --netlist $(call level_results,$(1))/6_final.v \
+	  --cell-liberty $(call handoff_libraries,$(1),$(2)) --max-transition $(HANDOFF_MAX_TRANSITION) \
+	  --supply VDD VSS --tied-like $(HANDOFF_TIED_LIKE)
+endef
+
+# slack at each port of one level, in one mode at one corner, under the mode's SDC
+define handoff_ports
+	HANDOFF_LIBRARIES="$(call handoff_libraries,$(1),$(3))" HANDOFF_ODB=$(call level_results,$(1))/6_final.odb \
+	  HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_SPEF=build/signoff/$(1)/parasitics/$(3).spef \
+	  HANDOFF_PORTS=$(HANDOFF)/$(1)/reports/ports/$(2)_$(3) \
+	  $(HANDOFF_OPENROAD) flow/llr_top/handoff_ports.tcl > $(HANDOFF)/logs/$(1)_ports_$(2)_$(3).log 2>&1 \
+	  || { tail -5 $(HANDOFF)/logs/$(1)_ports_$(2)_$(3).log; exit 1; }
+
+endef
 
 handoff:
+# Every input must be present, and those that a sign-off run read must be as it read them, so that the
+# reports go with the views.
+	python3 scripts/handoff.py inputs --signoff build/signoff/llr_tile/report.json build/signoff/llr_top/report.json \
+	  -- $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF)
-	for level in llr_tile llr_top; do \
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF)/logs $(HANDOFF)/doc $(HANDOFF)/reports
+
+# layouts, netlists, parasitics, constraints and sign-off reports
+	set -e; for level in $(HANDOFF_LEVELS); do \
 	  results=$(FLOW_WORK)/results/asap7/$$level/base; \
-	  mkdir -p $(HANDOFF)/$$level/spef $(HANDOFF)/$$level/sdc $(HANDOFF)/$$level/reports || exit 1; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
-	  for corner in SS TT FF; do \
-	    cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/spef/$$level.$$corner.spef || exit 1; \
+	  mkdir -p $(HANDOFF)/$$level/spef $(HANDOFF)/$$level/sdc $(HANDOFF)/$$level/reports/timing \
+	    $(HANDOFF)/$$level/reports/ir $(HANDOFF)/$$level/reports/ports; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  for corner in $(HANDOFF_SIGNOFF_CORNERS); do \
+	    cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/spef/$$level.$$corner.spef; \
+	    for mode in $(HANDOFF_MODES); do \
+	      for check in setup hold; do \
+	        cp build/signoff/$$level/timing/$$mode/$$corner/$$check.rpt \
+	          $(HANDOFF)/$$level/reports/timing/$${mode}_$${corner}_$$check.rpt; \
+	      done; \
+	    done; \
 	  done; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/sdc/ || exit 1; \
-	  cp build/signoff/$$level/report.json $(HANDOFF)/$$level/reports/signoff.json || exit 1; \
-	  cp -r build/signoff/$$level/timing build/signoff/$$level/ir $(HANDOFF)/$$level/reports/ || exit 1; \
+	  cp $(foreach mode,$(HANDOFF_MODES),constraints/$${level}_$(mode).sdc) $(HANDOFF)/$$level/sdc/; \
+	  cp build/signoff/$$level/report.json $(HANDOFF)/$$level/reports/signoff.json; \
+	  cp build/signoff/$$level/ir/VDD.log build/signoff/$$level/ir/VSS.log build/signoff/$$level/ir/VDD.voltage.csv \
+	    build/signoff/$$level/ir/VSS.voltage.csv $(HANDOFF)/$$level/reports/ir/; \
 	done
 	cp $(TILE_RESULTS)/llr_tile.lef $(HANDOFF)/llr_tile/
-	for corner in $(TILE_CORNERS); do cp $(TILE_RESULTS)/llr_tile_$$corner.lib $(HANDOFF)/llr_tile/ || exit 1; done
-	cp doc/interface.rst $(HANDOFF)/
-	ls -R $(HANDOFF) | head -40
+	cp build/flat_timing/summary.txt $(HANDOFF)/reports/flat_timing_summary.txt
+	cp runs/images/*drop*.png $(HANDOFF)/reports/
+	cp $(RING_MAP) doc/interface.rst doc/integration.rst $(HANDOFF)/doc/
+
+# Liberty, the corners one after another
+	$(call handoff_liberty,llr_tile,SS,flow/llr_tile/views.sdc)
+	$(call handoff_liberty,llr_top,SS,flow/llr_top/handoff_clocks.tcl)
+	$(call handoff_liberty,llr_tile,TT,flow/llr_tile/views.sdc)
+	$(call handoff_liberty,llr_top,TT,flow/llr_top/handoff_clocks.tcl)
+	$(call handoff_liberty,llr_tile,FF,flow/llr_tile/views.sdc)
+	$(call handoff_liberty,llr_top,FF,flow/llr_top/handoff_clocks.tcl)
+
+# the top's abstract
+	HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_LEF=$(HANDOFF)/llr_top/llr_top.lef \
+	  $(HANDOFF_OPENROAD) flow/llr_top/handoff_abstract.tcl > $(HANDOFF)/logs/llr_top_abstract.log 2>&1 \
+	  || { tail -5 $(HANDOFF)/logs/llr_top_abstract.log; exit 1; }
+	test -s $(HANDOFF)/llr_top/llr_top.lef
+
+# port timing
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SIGNOFF_CORNERS), \
+	  $(call handoff_ports,$(level),$(mode),$(corner)))))
+
+	rm -rf $(HANDOFF_WORK)
+	python3 scripts/handoff.py manifest $(HANDOFF)
+	cd $(HANDOFF) && find . -type f -printf '%10s  %P\n' | sort -k2
 
 # sign-off
 
 signoff: top
-	$(SIGNOFF) signoff/llr_tile.toml -j $(THREADS)
-	$(SIGNOFF) signoff/llr_top.toml -j $(THREADS)
+	$(SIGNOFF) signoff/llr_tile.toml -j $(THREADS) --record
+	$(SIGNOFF) signoff/llr_top.toml -j $(THREADS) --record
 	$(MAKE) --no-print-directory -k scan-shift reset-sim own-checks drop-sweep toggle-rates
 
 clean:

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Average toggle rates of llr_top and of one tile under the power virus and the sustained workload, from the
-bench's SAIF, and the routed tile's power at TT under each.
+bench's SAIF, and the power of each level's own cells at TT under each, on its routed database.
 
-    scripts/toggle_rates.py [--out build/power_checks/toggle] [--threads 3] [--reuse]
+    scripts/toggle_rates.py [--out build/power_checks/toggle] [--threads 3] [--reuse] [--level tile|top|both]
 """
 
 import argparse
@@ -19,8 +19,14 @@ TESTS = ["virus", "workload"]
 TILE_SCOPE = "llr_top_tb/dut/gen_tile[0]/u_tile"
 TOP_SCOPE = "llr_top_tb/dut"
 TILE_RESULTS = "build/flow/results/asap7/llr_tile/base"
-TOP_NETLIST = "build/flow/results/asap7/llr_top/base/1_2_yosys.v"
-TOP_PLACED = "build/flow/results/asap7/llr_top/base/3_place.odb"
+TOP_RESULTS = "build/flow/results/asap7/llr_top/base"
+TOP_NETLIST = os.path.join(TOP_RESULTS, "1_2_yosys.v")
+SPEF = "build/signoff/{level}/parasitics/TT.spef"
+LEVELS = {
+    "tile": {"design": "llr_tile", "results": TILE_RESULTS, "scope": TILE_SCOPE, "macros": []},
+    "top": {"design": "llr_top", "results": TOP_RESULTS, "scope": TOP_SCOPE,
+            "macros": [os.path.join(TILE_RESULTS, "llr_tile_typ.lib")]},
+}
 PARAMETER = re.compile(r"^[A-Z][A-Z0-9_]*(\[|$)")
 LIBRARY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
 
@@ -63,8 +69,19 @@ foreach lib [glob {library}/asap7sc7p5t_*_RVT_TT_*.lib* {library}/asap7sc7p5t_*_
     {library}/asap7sc7p5t_*_SLVT_TT_*.lib*] {{
   read_liberty $lib
 }}
+foreach lib {{{macros}}} {{
+  read_liberty $lib
+}}
 read_db {odb}
+
+# Sign-off's SPEF names the hierarchy with its own divider, so the reader takes the one in its header.
+sta::set_path_divider [lindex [exec grep -m1 {{^\\*DIVIDER}} {spef}] 1]
 read_spef {spef}
+sta::set_path_divider /
+
+# The SDC's port budgets propagate the clocks once told that the tree is built, and the flops' internal power
+# then sees the tree's slews rather than ideal edges.
+set ::clock_tree_built 1
 read_sdc {sdc}
 
 # Activity of every net that the bench traced, on its driver. Verilator leaves out nets that it merged, and
@@ -90,46 +107,37 @@ puts "TOGGLE_ANNOTATED $annotated of [llength [get_nets *]] nets"
 report_power
 set total [lindex [sta::design_power [sta::cmd_scene]] 3]
 puts [format "TOGGLE_POWER_MW %.3f" [expr {{$total * 1e3}}]]
-"""
 
-
-TOP_POWER_TCL = """\
-foreach lib [glob {library}/asap7sc7p5t_*_RVT_TT_*.lib* {library}/asap7sc7p5t_*_LVT_TT_*.lib* \\
-    {library}/asap7sc7p5t_*_SLVT_TT_*.lib*] {{
-  read_liberty $lib
-}}
-read_liberty {tile_lib}
-read_db {odb}
-read_sdc {sdc}
-source {rc}
-estimate_parasitics -placement
-
-# Input ports and register outputs from the bench, the rest propagated. The flops hold QN, so their duty is
-# the register bit's time at 0.
-source {activity}
-set annotated 0
-foreach port [all_inputs] {{
-  set name [string map [list \\x5c {{}}] [get_full_name $port]]
-  if {{[dict exists $ports $name] && ![string match *clk $name]}} {{
-    lassign [dict get $ports $name] density duty
-    set_power_activity -input_ports $port -activity $density -duty $duty
-    incr annotated
+# The level's own cells. A macro's power belongs to its own level, and a cell without Liberty (tap, filler)
+# draws none.
+set own {{0 0 0}}
+set cells 0
+set macros 0
+set unknown 0
+foreach inst [sta::network_leaf_instances] {{
+  if {{[[[sta::sta_to_db_inst $inst] getMaster] isBlock]}} {{
+    incr macros
+    continue
+  }}
+  if {{[$inst liberty_cell] eq "NULL"}} {{
+    continue
+  }}
+  incr cells
+  set own [lmap sum $own value [lrange [sta::instance_power $inst [sta::cmd_scene]] 0 2] {{expr {{$sum + $value}}}}]
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {{
+    if {{[lindex [get_property $pin activity] 2] eq "unknown"}} {{
+      incr unknown
+      break
+    }}
   }}
 }}
-foreach cell [all_registers -cells] {{
-  set name [string map [list \\x5c {{}} / .] [get_full_name $cell]]
-  regsub {{\\$_.*$}} $name {{}} name
-  if {{[dict exists $registers $name]}} {{
-    lassign [dict get $registers $name] density duty
-    set_power_activity -pins [get_pins -of_objects $cell -filter "direction == output"] -activity $density \\
-      -duty $duty
-    incr annotated
-  }}
-}}
-puts "TOGGLE_ANNOTATED $annotated"
-report_power
-set total [lindex [sta::design_power [sta::cmd_scene]] 3]
-puts [format "TOGGLE_POWER_MW %.3f" [expr {{$total * 1e3}}]]
+lassign $own internal switching leakage
+puts [format "TOGGLE_OWN_MW %d %d %.4f %.4f %.4f" $cells $macros [expr {{$internal * 1e3}}] \\
+  [expr {{$switching * 1e3}}] [expr {{$leakage * 1e3}}]]
+
+# OpenSTA leaves the activity of some pins unknown whatever is annotated on them, and gives their cells no
+# dynamic power.
+puts "TOGGLE_UNKNOWN $unknown"
 """
 
 
@@ -183,10 +191,10 @@ def expression(function):
     return text
 
 
-def cell_models(netlist, path):
-    """Verilog models of the netlist's cells, from their Liberty functions."""
+def cell_models(netlist, path, extra=()):
+    """Verilog models of the netlist's cells, and of any extra cells, from their Liberty functions."""
     with open(netlist) as handle:
-        names = set(re.findall(r"^\s+(\w+_ASAP7_75t_\w+)\s", handle.read(), re.MULTILINE))
+        names = set(re.findall(r"^\s+(\w+_ASAP7_75t_\w+)\s", handle.read(), re.MULTILINE)) | set(extra)
     lines = ["/* verilator tracing_off */"]
     for name, cell in sorted(liberty_cells(names).items()):
         pins = {pin: values for pin, values in cell["pins"].items() if values["direction"] in ("input", "output")}
@@ -243,22 +251,25 @@ def build(out, threads):
     return os.path.join(objects, "bench")
 
 
-def build_gates(out, threads):
-    """The same bench with every tile as its routed netlist."""
-    objects = os.path.join(out, "gates_obj")
-    models = os.path.join(out, "gates_cells.sv")
+def build_gates(out, threads, level="tile"):
+    """The same bench with the level as its routed netlist: every tile, or the top with RTL tiles."""
+    prefix = "" if level == "tile" else f"{level}_"
+    objects = os.path.join(out, f"{prefix}gates_obj")
+    models = os.path.join(out, f"{prefix}gates_cells.sv")
     dump = os.path.join(out, "dump.sv")
-    netlist = os.path.join(ROOT, TILE_RESULTS, "6_final.v")
-    cell_models(netlist, models)
+    netlist = os.path.join(ROOT, LEVELS[level]["results"], "6_final.v")
+    # the tiles' RTL clock gates instantiate the kit's cell
+    cell_models(netlist, models, {"ICGx1_ASAP7_75t_R"})
     with open(dump, "w") as handle:
         handle.write(DUMP)
+    replaced = ["rtl/llr_tile.sv"] if level == "tile" else ["rtl/llr_top.sv"]
     command = [
         "verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "--trace-saif", "--trace-underscore",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-MULTITOP",
         "--top-module", "llr_top_tb", "-o", "bench", "--Mdir", objects, "-j", str(threads),
         "--x-initial", "unique", "--x-assign", "unique", "-Itb", "-Irtl", models, netlist,
-    ] + [path for path in RTL if path != "rtl/llr_tile.sv"] + [dump]
-    run(command, os.path.join(out, "gates_build.log"))
+    ] + [path for path in RTL if path not in replaced] + [dump]
+    run(command, os.path.join(out, f"{prefix}gates_build.log"))
     return os.path.join(objects, "bench")
 
 
@@ -363,65 +374,91 @@ def averages(nets, registers, cycles):
     }
 
 
-def tile_power(out, test, activity):
-    script = os.path.join(out, f"power_{test}.tcl")
+def level_power(out, level, test, activity):
+    """report_power at TT on the level's routed database with sign-off's parasitics, and its own cells' share."""
+    values = LEVELS[level]
+    prefix = "" if level == "tile" else f"{level}_"
+    script = os.path.join(out, f"{prefix}power_{test}.tcl")
     with open(script, "w") as handle:
         handle.write(POWER_TCL.format(
-            library=LIBRARY, odb=os.path.join(ROOT, TILE_RESULTS, "6_final.odb"),
-            spef=os.path.join(ROOT, TILE_RESULTS, "6_final.spef"),
-            sdc=os.path.join(ROOT, "constraints/llr_tile_func.sdc"), activity=activity))
-    log = os.path.join(out, f"power_{test}.log")
+            library=LIBRARY, macros=" ".join(os.path.join(ROOT, path) for path in values["macros"]),
+            odb=os.path.join(ROOT, values["results"], "6_final.odb"),
+            spef=os.path.join(ROOT, SPEF.format(level=values["design"])),
+            sdc=os.path.join(ROOT, f"constraints/{values['design']}_func.sdc"), activity=activity))
+    log = os.path.join(out, f"{prefix}power_{test}.log")
     run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", script], log)
     with open(log) as handle:
-        match = re.search(r"TOGGLE_POWER_MW ([\d.]+)", handle.read())
-    if not match:
+        text = handle.read()
+    total = re.search(r"^TOGGLE_POWER_MW ([\d.]+)$", text, re.MULTILINE)
+    own = re.search(r"^TOGGLE_OWN_MW (\d+) (\d+) ([\d.]+) ([\d.]+) ([\d.]+)$", text, re.MULTILINE)
+    annotated = re.search(r"^TOGGLE_ANNOTATED (\d+) of (\d+) nets$", text, re.MULTILINE)
+    unknown = re.search(r"^TOGGLE_UNKNOWN (\d+)$", text, re.MULTILINE)
+    if not (total and own and annotated and unknown):
         sys.exit(f"toggle_rates: no power in {log}")
-    return float(match.group(1))
+    cells, macros = int(own.group(1)), int(own.group(2))
+    internal, switching, leakage = (float(own.group(index)) for index in (3, 4, 5))
+    # Verilator merges a few nets away, so a larger share without activity means that names failed to match.
+    if cells == 0 or int(annotated.group(1)) < 0.99 * int(annotated.group(2)):
+        sys.exit(f"toggle_rates: {log} has no cells, or under 99% of its nets annotated")
+    return {"total": float(total.group(1)), "cells": cells, "macros": macros, "dynamic": internal + switching,
+            "leakage": leakage, "annotated": int(annotated.group(1)), "nets": int(annotated.group(2)),
+            "unknown": int(unknown.group(1))}
 
 
-def top_power(out, test, nets, duration, registers):
-    """The top's own cells on its placed database, before the clock tree and with estimated wires."""
-    cycles = duration / (PERIOD_NS * 1e-9)
+def gate_nets(scopes, level):
+    """Traced nets of the level's own netlist: everything under a tile, or the top's nets without its tiles'."""
+    scope = LEVELS[level]["scope"]
+    if level == "tile":
+        return nets_under(scopes, scope)
+    nets = {net: values for net, values in scopes.get(scope, {}).items() if not PARAMETER.match(net)}
 
-    # Verilator keeps some top ports only under the tile that they feed unchanged (egr_in_data), so a
-    # port bit missing at the top takes the bit of the same name on its tile.
-    nets = dict(nets)
-    widths = {}
-    for name in nets:
-        match = re.match(r"gen_tile\[0\]\.u_tile\.(\w+)\[(\d+)\]$", name)
-        if match:
-            widths[match.group(1)] = max(widths.get(match.group(1), 0), int(match.group(2)) + 1)
-    for port, width in widths.items():
-        for bit in range(8 * width):
+    # Verilator traces egr_in_data and egr_out_data only under the tiles, though the netlist buffers them at the
+    # top, so a port bit missing at the top takes its tile's bit, which has the same waveform.
+    with open(os.path.join(ROOT, TOP_RESULTS, "6_final.v")) as handle:
+        ports = re.findall(r"^\s*(?:input|output)\s+\[(\d+):0\]\s+(\w+)\s*;", handle.read(), re.MULTILINE)
+    for width, port in ports:
+        tile_width = int(width) + 1
+        if tile_width % 8:
+            continue
+        tile_width //= 8
+        for bit in range(8 * tile_width):
             name = f"{port}[{bit}]"
-            tile_bit = f"gen_tile[{bit // width}].u_tile.{port}[{bit % width}]"
-            if name not in nets and f"{port}[{8 * width - 1}]" not in nets and tile_bit in nets:
-                nets[name] = nets[tile_bit]
-    activity = os.path.join(out, f"top_activity_{test}.tcl")
-    with open(activity, "w") as handle:
-        handle.write("set ports {\n")
-        for name, (low, high, toggles) in sorted(nets.items()):
-            if "." not in name:
-                handle.write(f"  {{{name}}} {{{toggles / cycles:.6g} {high / duration:.6g}}}\n")
-        handle.write("}\nset registers {\n")
-        for name in sorted(registers):
-            if name in nets:
-                low, high, toggles = nets[name]
-                handle.write(f"  {{{name}}} {{{toggles / cycles:.6g} {low / duration:.6g}}}\n")
-        handle.write("}\n")
-    script = os.path.join(out, f"top_power_{test}.tcl")
-    with open(script, "w") as handle:
-        handle.write(TOP_POWER_TCL.format(
-            library=LIBRARY, tile_lib=os.path.join(ROOT, TILE_RESULTS, "llr_tile_typ.lib"),
-            odb=os.path.join(ROOT, TOP_PLACED), sdc=os.path.join(ROOT, "constraints/llr_top_func.sdc"),
-            rc=os.path.join(os.path.dirname(LIBRARY), "..", "setRC.tcl"), activity=activity))
-    log = os.path.join(out, f"top_power_{test}.log")
-    run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", script], log)
-    with open(log) as handle:
-        match = re.search(r"TOGGLE_POWER_MW ([\d.]+)", handle.read())
-    if not match:
-        sys.exit(f"toggle_rates: no power in {log}")
-    return float(match.group(1))
+            tile = scopes.get(f"{scope}/gen_tile[{bit // tile_width}].u_tile", {})
+            same_width = f"{port}[{tile_width - 1}]" in tile and f"{port}[{tile_width}]" not in tile
+            if name not in nets and same_width and f"{port}[{bit % tile_width}]" in tile:
+                nets[name] = tile[f"{port}[{bit % tile_width}]"]
+    return nets
+
+
+def ratio(virus, workload):
+    return f"{virus / workload:.2f}" if workload else "-"
+
+
+def print_level(level, rows):
+    design = LEVELS[level]["design"]
+    first = rows[0][2]
+    macros = f", {first['macros']} tile macros left out" if first["macros"] else ""
+    print()
+    print(f"{design}: own cells of 6_final.odb ({first['cells']} cells{macros}), TT, sign-off's TT SPEF")
+    print(f"{'run':16} {'cycles':>7} {'nets':>7} {'toggles/net/cycle':>18} {'annotated':>10} "
+          f"{'dynamic mW':>11} {'leakage mW':>11} {'total mW':>9} {'cells without activity':>23}")
+    for test, rates, power in rows:
+        power["sum"] = power["dynamic"] + power["leakage"]
+        print(f"{'+test=' + test:16} {rates['cycles']:7.0f} {rates['nets']:7d} {rates['per_net']:18.4f} "
+              f"{power['annotated'] / power['nets']:10.1%} {power['dynamic']:11.2f} {power['leakage']:11.2f} "
+              f"{power['sum']:9.2f} {power['unknown']:23d}")
+    found = {test: (rates, power) for test, rates, power in rows}
+    if "virus" in found and "workload" in found:
+        (virus, virus_power), (workload, workload_power) = found["virus"], found["workload"]
+        print(f"{'virus / workload':16} {'':7} {'':7} {ratio(virus['per_net'], workload['per_net']):>18} {'':10} "
+              + " ".join(f"{ratio(virus_power[key], workload_power[key]):>{width}}"
+                         for key, width in (("dynamic", 11), ("leakage", 11), ("sum", 9))))
+    scope = "under gen_tile[0].u_tile" if level == "tile" else "at the top, the tiles' own left out"
+    print(f"toggles: one transition counts one; averaged over every net of the routed {design} netlist that the "
+          f"bench traced ({scope}; clock, scan and tie nets included), per core_clk cycle of {PERIOD_NS} ns "
+          f"over the whole run, reset included")
+    print("power: report_power's internal and switching (dynamic) and leakage of the level's own cells, each "
+          "traced net's activity on its driver")
 
 
 def main():
@@ -429,24 +466,36 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "build/power_checks/toggle"))
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--reuse", action="store_true", help="keep benches already built in --out")
+    parser.add_argument("--level", choices=["tile", "top", "both"], default="both",
+                        help="levels whose own cells' power is taken on their routed databases")
     arguments = parser.parse_args()
     out = os.path.abspath(arguments.out)
     os.makedirs(out, exist_ok=True)
+    levels = ["tile", "top"] if arguments.level == "both" else [arguments.level]
 
-    for needed in (os.path.join(TILE_RESULTS, "1_2_yosys.v"), os.path.join(TILE_RESULTS, "6_final.v"),
-                   os.path.join(TILE_RESULTS, "6_final.odb"), os.path.join(TILE_RESULTS, "6_final.spef"),
-                   TOP_NETLIST, TOP_PLACED):
-        if not os.path.exists(os.path.join(ROOT, needed)):
-            sys.exit(f"toggle_rates: {needed} is missing")
+    needed = [os.path.join(TILE_RESULTS, "1_2_yosys.v"), TOP_NETLIST]
+    for level in levels:
+        values = LEVELS[level]
+        needed += [os.path.join(values["results"], "6_final.v"), os.path.join(values["results"], "6_final.odb"),
+                   SPEF.format(level=values["design"])] + values["macros"]
+    for path in needed:
+        if not os.path.exists(os.path.join(ROOT, path)):
+            sys.exit(f"toggle_rates: {path} is missing")
 
-    # RTL for the toggle rates, the routed tile's netlist for its power
-    rtl_bench = os.path.join(out, "obj", "bench")
-    gate_bench = os.path.join(out, "gates_obj", "bench")
-    if not (arguments.reuse and os.path.exists(rtl_bench)):
-        rtl_bench = build(out, arguments.threads)
-    if not (arguments.reuse and os.path.exists(gate_bench)):
-        gate_bench = build_gates(out, arguments.threads)
-    runs = [(rtl_bench, test, test) for test in TESTS] + [(gate_bench, f"gates_{test}", test) for test in TESTS]
+    # RTL for the toggle rates, each level's routed netlist for its power
+    benches = {"rtl": os.path.join(out, "obj", "bench")}
+    for level in levels:
+        prefix = "" if level == "tile" else f"{level}_"
+        benches[level] = os.path.join(out, f"{prefix}gates_obj", "bench")
+    if not (arguments.reuse and os.path.exists(benches["rtl"])):
+        benches["rtl"] = build(out, arguments.threads)
+    for level in levels:
+        if not (arguments.reuse and os.path.exists(benches[level])):
+            benches[level] = build_gates(out, arguments.threads, level)
+    runs = [(benches["rtl"], test, test) for test in TESTS]
+    for level in levels:
+        prefix = "" if level == "tile" else f"{level}_"
+        runs += [(benches[level], f"{prefix}gates_{test}", test) for test in TESTS]
     with ThreadPool(arguments.threads) as pool:
         saifs = dict(zip([name for _, name, _ in runs],
                          pool.starmap(simulate, [(bench, out, name, test) for bench, name, test in runs])))
@@ -457,6 +506,7 @@ def main():
     for index in range(8):
         all_registers |= {f"gen_tile[{index}].u_tile.{name}" for name in tile_registers}
     rows = []
+    level_rows = {level: [] for level in levels}
     for test in TESTS:
         duration, scopes = read_saif(saifs[test], TOP_SCOPE)
         cycles = duration / (PERIOD_NS * 1e-9)
@@ -466,24 +516,41 @@ def main():
             sys.exit(f"toggle_rates: the SAIF of +test={test} has no {TILE_SCOPE}")
         tile = averages(tile_nets, tile_registers, cycles)
         top = averages(top_nets, all_registers, cycles)
-        top_mw = top_power(out, test, top_nets, duration, top_registers)
-        duration, scopes = read_saif(saifs[f"gates_{test}"], TILE_SCOPE)
-        gate_nets = nets_under(scopes, TILE_SCOPE)
-        netlist = averages(gate_nets, set(), cycles)
-        table = activity_table(gate_nets, duration, os.path.join(out, f"activity_{test}.tcl"))
-        rows.append((test, cycles, tile, top, netlist, tile_power(out, test, table), top_mw))
+        for level in levels:
+            prefix = "" if level == "tile" else f"{level}_"
+            duration, scopes = read_saif(saifs[f"{prefix}gates_{test}"], LEVELS[level]["scope"])
+            nets = gate_nets(scopes, level)
+            if not nets:
+                sys.exit(f"toggle_rates: the SAIF of {prefix}gates_{test} has no nets of {LEVELS[level]['design']}")
+            rates = averages(nets, set(), duration / (PERIOD_NS * 1e-9))
+            rates["cycles"] = duration / (PERIOD_NS * 1e-9)
+            table = activity_table(nets, duration, os.path.join(out, f"{prefix}activity_{test}.tcl"))
+            level_rows[level].append((test, rates, level_power(out, level, test, table)))
+        found = {level: level_rows[level][-1] for level in levels}
+        rows.append((test, cycles, tile, top, found))
 
     print(f"{'test':10} {'cycles':>7} {'tile net':>9} {'tile reg':>9} {'top net':>9} {'top reg':>9} "
           f"{'netlist':>9} {'tile mW':>8} {'top own mW':>10}")
-    for test, cycles, tile, top, netlist, power, top_mw in rows:
+    for test, cycles, tile, top, found in rows:
+        netlist = found["tile"][1]["per_net"] if "tile" in found else float("nan")
+        tile_mw = found["tile"][2]["dynamic"] + found["tile"][2]["leakage"] if "tile" in found else float("nan")
+        top_mw = found["top"][2]["dynamic"] + found["top"][2]["leakage"] if "top" in found else float("nan")
         print(f"{test:10} {cycles:7.0f} {tile['per_net']:9.4f} {tile['per_register']:9.4f} {top['per_net']:9.4f} "
-              f"{top['per_register']:9.4f} {netlist['per_net']:9.4f} {power:8.2f} {top_mw:10.2f}")
-    for test, cycles, tile, top, netlist, power, top_mw in rows:
+              f"{top['per_register']:9.4f} {netlist:9.4f} {tile_mw:8.2f} {top_mw:10.2f}")
+    for test, cycles, tile, top, found in rows:
+        netlist = f"; tile netlist {found['tile'][1]['nets']} nets" if "tile" in found else ""
         print(f"{test}: tile {tile['nets']} RTL net bits, {tile['registers_found']} of {tile['registers']} register "
-              f"bits; top {top['nets']} RTL net bits, {top['registers_found']} of {top['registers']} register bits; "
-              f"tile netlist {netlist['nets']} nets")
+              f"bits; top {top['nets']} RTL net bits, {top['registers_found']} of {top['registers']} register bits"
+              f"{netlist}")
         if tile["registers_found"] != tile["registers"] or top["registers_found"] != top["registers"]:
             sys.exit("toggle_rates: register bits of the netlists are missing from the SAIF")
+    for level in levels:
+        print_level(level, level_rows[level])
+    for level in levels:
+        for test, rates, power in level_rows[level]:
+            if power["unknown"]:
+                sys.exit(f"toggle_rates: {power['unknown']} own cells of {LEVELS[level]['design']} have no activity "
+                         f"in OpenSTA's power under +test={test}, so their dynamic power is missing")
 
 
 if __name__ == "__main__":
