@@ -243,3 +243,44 @@ the same way and add rows here.
        global route then ended in under 5 minutes with overflow only around the credit pool.
      - top-flow-10 and top-flow-11 in the top detailed-route record, and the top's routing, DRC
        and LVS in its sign-off run
+   * - 25
+     - Found in the review of the outline change after the first full pass. Widening the die to
+       anywhere from 100 to 110 um was to be chosen by the drop model, but for every offset
+       that leaves one bump column over the tile the same pads land at any width in that range,
+       so 110 um costs 31% more area for nothing over the tiles.
+     - high
+     - The die is exactly two periods of the bump array wide (100.008 um on the site grid),
+       which lands the same pad area of each rail at every offset. Where an offset still missed
+       its margin, vertical M7 pairs over the tile column come next, not more width.
+     - the drop sweep over x and y offsets on the widened die, tiles 0 and 7 included, in the
+       closure record
+   * - 26
+     - Found in the same review. ``egr_in_valid`` into tile 3 already missed setup by 0.77 ps
+       with the 26.24 um spine, and a wider spine adds wire and a buffer to that crossing.
+       Paying for it from the tile's budget means a tighter tile input delay, a tile closed
+       again and signed off again.
+     - high
+     - The width is split to cost the least port timing: the west channel takes its limit
+       first (8.64 um) and the spine the rest (37.10 um). The tile's budgets are those measured
+       at that split with 10 ps for routing, and the tile is closed and signed off at them; the
+       path from ``egr_in_valid`` to the egress stage 1 clock-gate enables is the tightest.
+     - ``scripts/port_budgets.tcl`` on the placed top, the tile's sign-off run at the new
+       budgets, and flat timing on the widened die
+   * - 27
+     - Found in the same review. The locked 1.25% per level was read as the share at the
+       sustained workload's power. The tile's virus power is 1.38 times its workload power,
+       so two levels at their limits would reach about 4.1% at 1.2 times the virus.
+     - medium
+     - Not held as stated: both limits name the power-virus run as the power workload, so
+       sign-off measures the drop at the virus run's own power, where 1.25% is 1.5% at 1.2
+       times the virus. The limits' comments and the documents say so.
+     - the sign-off power figure (the virus run) beside the toggle-rate table's virus and
+       workload figures
+   * - 28
+     - Found in the same review. The drop model loaded the top's own cells at their power on
+       the narrow die, but about 8,800 nets across the wider channels gain 16 to 26 um of wire
+       each, 4.8 to 7.9 mW at TT, 14 to 23% over that figure.
+     - low
+     - The model takes the top's virus power measured on the widened die; the sweep takes it as
+       a required figure and names its source.
+     - the drop sweep's record on the widened die

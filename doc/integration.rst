@@ -29,9 +29,11 @@ of all eight ports sit together in the middle of the east edge, beside the credi
    * - south
      - ``ring_out_``, ``scan_out``
 
-The outline of the current floorplan is 83.97 um by 1,108.62 um (run top-flow-13), planned at
-about 70 um by 1,120 um; it may still change before the top is signed off. The block routes signals on M1 to M7 and owns a power mesh on M8 and M9 over its
-whole area, so no chip wiring crosses it. Each port has its own buffer at the pin, and the
+The outline is 100.008 um by 1,108.62 um: a west channel of 8.64 um, the tile column 54.27 um wide
+with 2.70 um between tiles, and a spine of 37.10 um. The width is two periods of the bump array,
+so that every offset of the array lands the same pad area of each rail on the block (see Power).
+The block routes signals on M1 to M7 and owns a power mesh on M8 and M9 over its whole area, so
+no chip wiring crosses it. Each port has its own buffer at the pin, and the
 budgets at the pins assume a ``BUFx4`` driver and a 5 fF load.
 
 There is no backpressure. The crossbar must take a word from each port in each cycle, the
@@ -110,7 +112,9 @@ flip-flops for a ``core_clk`` chain, and the stitched lengths are to be measured
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final databases and their sign-off runs into ``build/handoff/`` (built from tile-clean-2 and top-flow-13; the top is not signed off).
+``make handoff`` builds the views into ``build/handoff/`` from the final databases and their
+sign-off runs, and refuses any input that changed after the sign-off run that judged it. Every
+file is listed with its size and checksum in ``MANIFEST.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -122,26 +126,32 @@ Hand-off views
      - top with the tiles merged, tile
      - layout for chip assembly
    * - LEF
-     - tile abstract
-     - pins and blockages of the hardened tile: M1 to M6 blocked inside, and along each
-       edge a band of 1.0 um that shows the tile's real shapes, each net's shapes as part of
-       its pin (``flow/llr_tile/abstract.py``)
+     - top, tile
+     - the top's abstract blocks every layer that it uses over the whole die; the tile's blocks
+       M1 to M6 inside and shows its real shapes, patches included, in a 1.0 um band along each
+       edge (``flow/llr_tile/abstract.py``)
    * - Liberty
-     - tile
-     - one file for each corner (SS, TT, FF), each written in a separate session so that
-       the fast view does not take the slow corner's delays; the top's own Liberty and LEF are
-       not built yet
+     - top, tile
+     - one file for each corner (SS, TT, FF), each written in a session of its own from an SDC
+       without a driving cell, with ``max_transition`` (320 ps) on every input and
+       ``max_capacitance`` on every output from the cell that drives it; the tile's views are
+       written for a 25 ps clock edge, which the top's tile clock drivers give
    * - netlists
-     - tile and top
+     - top, tile
      - Verilog, with scan stitched
    * - SPEF
-     - tile and top
-     - parasitics for each corner
+     - top, tile
+     - one for each corner; the kit has one RC corner, so the three are the same
    * - SDC
-     - tile and top
+     - top, tile
      - ``func`` and ``shift`` modes
-
-The timing and IR-drop reports go with the views. The register map is *Interface*.
+   * - reports
+     - top, tile
+     - setup and hold at every corner and mode, port slack, flat timing, static drop and the
+       drop maps
+   * - register map
+     - top
+     - *Ring register map*, generated from the RTL
 
 Power
 -----

@@ -9,7 +9,7 @@ llr_tile,hold_slack_ns,0.009312
 llr_tile,max_delays_ns,10.9412
 llr_tile,period_ns,0.941176
 llr_tile,power_mw,25.07
-llr_tile,setup_slack_ns,0.019518
+llr_tile,setup_slack_ns,0.00281
 llr_tile,synth_cells,21352
 llr_tile,timed_endpoints,23660
 llr_tile,wire_length_um,155561

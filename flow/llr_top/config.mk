@@ -109,6 +109,7 @@ export CLOCK_TRUNK_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_HOP = 60
 export CLOCK_TAP_DRIVER_CELL = BUFx12_ASAP7_75t_L
 export CLOCK_TAP_TRIM_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_TAP_SEARCH = 5
 # leaf branches within 15 ps of the mean at the slow corner (clock_match.tcl), against a port skew limit of 47 ps
 export CLOCK_MATCH_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_MATCH_BAND = 15

@@ -26,11 +26,6 @@ proc driver_inst {net} {
   return ""
 }
 
-proc arrival {inst clock corner} {
-  set pin [lindex [get_pins [$inst getName]/Y] 0]
-  return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock $corner]
-}
-
 set block [ord::get_db_block]
 set latencies [::clock_arrival::latencies {llr_tile}]
 set tiles {}
@@ -79,82 +74,28 @@ foreach clock $::env(CLOCK_TRUNK_PORTS) {
     while {![string match clock_trunk_* [$net getName]]} {
       set net [[[driver_inst $net] findITerm A] getNet]
     }
-    set chosen $net
-    while {[set buffer [driver_inst $net]] ne "" && [string match clock_trunk_* [$buffer getName]]} {
-      set chosen $net
-      set early 1
-      foreach corner $corners {
-        if {[arrival $buffer $clock $corner] > [dict get $target $corner]} {
-          set early 0
-        }
-      }
-      if {$early} {
-        break
-      }
+    set chain [list $net]
+    while {[llength $chain] < $::env(CLOCK_TAP_SEARCH) && [set buffer [driver_inst $net]] ne ""
+           && [string match clock_trunk_* [$buffer getName]]} {
       set net [[$buffer findITerm A] getNet]
+      lappend chain $net
     }
-    $clock_pin disconnect
-    $clock_pin connect $chosen
-    lappend taps [list $tile $clock $target]
-    utl::info FLW 962 "[$tile getName] $clock: tile pin wanted by [format %.0f [expr {[dict get $target slow] * 1e12}]] ps slow and [format %.0f [expr {[dict get $target fast] * 1e12}]] ps fast, on [$chosen getName]"
+    lappend taps [list $tile $clock $target $chain]
+    utl::info FLW 962 "[$tile getName] $clock: tile pin wanted by [format %.0f [expr {[dict get $target slow] * 1e12}]] ps slow and [format %.0f [expr {[dict get $target fast] * 1e12}]] ps fast, [llength $chain] trunk nets to try"
   }
 }
 
-# The trunk buffer's output alone leaves out the wire to the tile's pin, up to 43 ps with a 130 ps edge, which the
-# tile's view (written for a sharp edge) does not see, so the tile's flip-flops came about 15 ps later in flat timing
-# than the view said. Each tile clock pin therefore gets a driver of CLOCK_TAP_DRIVER_CELL beside it, and the
-# driver's input moves up the trunk, one buffer a round, until the pin itself is early enough at both corners.
+# A trunk buffer's output leaves out the wire to the tile's pin, up to 43 ps with a 130 ps edge, which the tile's view
+# (written for a sharp edge) does not see, so the tile's flip-flops came about 15 ps later in flat timing than the
+# view said. Each tile clock pin therefore gets a driver of CLOCK_TAP_DRIVER_CELL beside it, every net of the trunk
+# from the tile's leaf up CLOCK_TAP_SEARCH nets is tried at its input, and the latest one that leaves the pin itself
+# early enough at both corners is kept. A net further up the trunk is also further away, so the pin's arrival does
+# not always fall as the driver moves up.
 proc pin_arrival {iterm clock corner} {
   set pin [lindex [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] 0]
   return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock $corner]
 }
 
-source $::env(TOP_FLOW_DIR)/clock_cell.tcl
-set driver_master [[ord::get_db] findMaster $::env(CLOCK_TAP_DRIVER_CELL)]
-set drivers {}
-foreach tap $taps {
-  lassign $tap tile clock target
-  set clock_pin [$tile findITerm $clock]
-  set pin_box [$clock_pin getBBox]
-  set name "clock_tap_[llength $drivers]"
-  set driver [clock_cell $driver_master $name "${name}_net" [$clock_pin getNet] [expr {[$pin_box xMax] + 500}] \
-    [$pin_box yMin]]
-  $clock_pin disconnect
-  $clock_pin connect [[$driver findITerm Y] getNet]
-  lappend drivers [list $tile $clock $target $driver]
-}
-
-for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set moved 0
-  foreach entry $drivers {
-    lassign $entry tile clock target driver
-    set late 0
-    foreach corner $corners {
-      if {[pin_arrival [$tile findITerm $clock] $clock $corner] > [dict get $target $corner]} {
-        set late 1
-      }
-    }
-    set input [[$driver findITerm A] getNet]
-    set buffer [driver_inst $input]
-    if {$late && $buffer ne "" && [string match clock_trunk_* [$buffer getName]]} {
-      $driver setDoNotTouch false
-      [$driver findITerm A] disconnect
-      [$driver findITerm A] connect [[$buffer findITerm A] getNet]
-      $driver setDoNotTouch true
-      incr moved
-    }
-  }
-  utl::info FLW 963 "tile clock drivers, round $round: $moved moved up the trunk"
-  if {!$moved} {
-    break
-  }
-}
-
-# A trunk hop is 35 to 50 ps, so the tap alone can leave a tile that much early, which costs the tile's inputs
-# their setup. Buffers of CLOCK_TAP_TRIM_CELL then go in ahead of the driver, one a round, while the pin stays
-# early enough at both corners.
 proc tap_late {tile clock target} {
   foreach corner {slow fast} {
     if {[pin_arrival [$tile findITerm $clock] $clock $corner] > [dict get $target $corner]} {
@@ -163,6 +104,108 @@ proc tap_late {tile clock target} {
   }
   return 0
 }
+
+proc reconnect {driver net} {
+  $driver setDoNotTouch false
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect $net
+  $driver setDoNotTouch true
+}
+
+source $::env(TOP_FLOW_DIR)/clock_cell.tcl
+set driver_master [[ord::get_db] findMaster $::env(CLOCK_TAP_DRIVER_CELL)]
+set drivers {}
+set chosen {}
+foreach tap $taps {
+  lassign $tap tile clock target chain
+  set clock_pin [$tile findITerm $clock]
+  set pin_box [$clock_pin getBBox]
+  set name "clock_tap_[llength $drivers]"
+  set driver [clock_cell $driver_master $name "${name}_net" [lindex $chain 0] [expr {[$pin_box xMax] + 500}] \
+    [$pin_box yMin]]
+  $clock_pin disconnect
+  $clock_pin connect [[$driver findITerm Y] getNet]
+  lappend drivers [list $tile $clock $target $driver $chain]
+}
+
+set tried {}
+for {set index 0} {$index < $::env(CLOCK_TAP_SEARCH)} {incr index} {
+  foreach entry $drivers {
+    lassign $entry tile clock target driver chain
+    if {$index < [llength $chain]} {
+      reconnect $driver [lindex $chain $index]
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach entry $drivers {
+    lassign $entry tile clock target driver chain
+    if {$index < [llength $chain]} {
+      set times {}
+      foreach corner $corners {
+        dict set times $corner [pin_arrival [$tile findITerm $clock] $clock $corner]
+      }
+      dict lappend tried $driver [list $index $times]
+    }
+  }
+}
+
+# the latest net that is early enough at both corners, else the earliest at the fast corner
+foreach entry $drivers {
+  lassign $entry tile clock target driver chain
+  set best ""
+  set fallback ""
+  foreach attempt [dict get $tried $driver] {
+    lassign $attempt index times
+    set early 1
+    foreach corner $corners {
+      if {[dict get $times $corner] > [dict get $target $corner]} {
+        set early 0
+      }
+    }
+    if {$early && ($best eq "" || [dict get $times slow] > [dict get $best_times slow])} {
+      set best $index
+      set best_times $times
+    }
+    if {$fallback eq "" || [dict get $times fast] < [dict get $fallback_times fast]} {
+      set fallback $index
+      set fallback_times $times
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 966 "[$tile getName] $clock: no trunk net leaves the pin early enough"
+    set best $fallback
+  }
+  reconnect $driver [lindex $chain $best]
+  dict set chosen $driver $best
+}
+
+# Each driver's wire loads the trunk, so the choice shifts the others' arrivals: a pin that came out late moves one
+# net further up its trunk, a round at a time.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set moved 0
+  foreach entry $drivers {
+    lassign $entry tile clock target driver chain
+    set index [dict get $chosen $driver]
+    if {[tap_late $tile $clock $target] && $index + 1 < [llength $chain]} {
+      dict set chosen $driver [incr index]
+      reconnect $driver [lindex $chain $index]
+      incr moved
+    }
+  }
+  utl::info FLW 967 "tile clock taps settled, round $round: $moved moved up the trunk"
+  if {!$moved} {
+    break
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# A trunk hop is 35 to 50 ps, so the tap alone can leave a tile that much early, which costs the tile's inputs
+# their setup. Buffers of CLOCK_TAP_TRIM_CELL then go in ahead of the driver, one a round, while the pin stays
+# early enough at both corners.
 
 set trim_master [[ord::get_db] findMaster $::env(CLOCK_TAP_TRIM_CELL)]
 set trim_count 0

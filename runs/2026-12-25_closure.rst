@@ -1,0 +1,215 @@
+Closure on the 100 um die
+=========================
+
+The first full pass (top-flow-13) left the top with misses in five classes: the drop at some
+bump offsets, flat timing against hierarchical timing, setup and hold at the tile ports, port
+skew and clock slew, and routing and DRC markers from the tile's abstract. This record follows
+each to its cause, and the runs that fixed it.
+
+Outline
+-------
+
+``floorplan.tcl`` now derives the die's width from the bump array and the spine's least width
+from the credit pool's nets::
+
+    Top floorplan: 1527 nets leave the credit pool, 64.2 vertical tracks a micron on M3, M5, M7: spine at least 26.244 um
+    Top floorplan: west channel 8.640 um, tile 54.270 x 135.540 um, channel 2.700 um, spine 37.098 um
+    Top floorplan: die 100.008 x 1108.620 um
+
+The die is two bump periods wide. The 16 um over the first pass went first to the west channel,
+up to its limit on the 1.728 um tile grid, and the rest to the spine, since the east crossing
+(``egr_in_``) was the one short of setup.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - figure
+     - top-flow-13
+     - top-flow-15 and later
+   * - die
+     - 83.97 x 1,108.62 um
+     - 100.008 x 1,108.62 um
+   * - west channel, spine
+     - 3.46 um, 26.24 um
+     - 8.64 um, 37.10 um
+   * - global-route overflow
+     - 0
+     - 0 (top-flow-15)
+
+Tile port budgets
+-----------------
+
+``scripts/port_budgets.tcl`` reads, on the placed top at the slow corner with ideal clocks,
+the latest arrival at each tile input pin and the output delay that the top leaves at each tile
+output pin (``make port-budgets``). On top-flow-15's placement:
+
+.. list-table:: Crossings at the tile pins (ps)
+   :header-rows: 1
+
+   * - group
+     - top-flow-13 (narrow die)
+     - top-flow-15 (100 um die)
+     - tile budget before
+     - tile budget now
+   * - ``fec_`` in
+     - 410.9
+     - 414.2
+     - 415
+     - 425
+   * - ``egr_in_`` in
+     - 526.7
+     - 532.2
+     - 510
+     - 545
+   * - ``pool_grant_``, ``pool_ret_`` in
+     - 588.9
+     - 605.0
+     - 495
+     - 615
+   * - ``egr_out_`` out
+     - 428.8
+     - 432.1
+     - 415
+     - 445
+   * - ``tx_`` out
+     - 478.6
+     - 481.6
+     - 465
+     - 495
+   * - ``xbar_`` out
+     - 223.2
+     - 211.2
+     - 540
+     - 540
+   * - ``pool_req_`` out
+     - 727.9
+     - 761.6
+     - 495
+     - 775
+
+The narrow die already needed more than the tile's ``egr_in_`` budget, which is where the
+0.77 ps miss came from. The tile's routed layout (tile-clean-2) meets the new budgets without a
+new layout: its whole sign-off run at them passes (SIGNOFF PASS, 28 checks), worst setup +2.81 ps
+at SS from ``egr_in_valid`` to the stage 1 clock-gate enables, hold +9.3 ps at FF.
+
+Drop at every bump offset
+-------------------------
+
+``scripts/drop_sweep.py`` now needs the top's own virus power (no density estimate), checks
+that every offset reaches every tile, and compares its network model with OpenROAD's own analysis
+at the sign-off array and at each rail's worst offset. Its margin must be at least that
+disagreement. Drop is in % of 0.7 V at 1.2 times the virus load, top and tile parts summed.
+
+.. list-table:: Drop sweep (model)
+   :header-rows: 1
+
+   * - figure
+     - narrow die, top-flow-13 final
+     - 100 um die, top-flow-15 placed
+     - 100 um die with M7 pairs over the tiles
+   * - top's own load
+     - 34.6 mW (sign-off)
+     - 34.6 mW and 7.9 mW estimated for the added wire
+     - same
+   * - worst VDD
+     - 3.53% at shift (25, 10), tile 0
+     - 2.62% at shift (40, 10), tile 0
+     - 2.23%
+   * - worst VSS
+     - 2.22%
+     - 2.05%
+     - 1.95%
+   * - real positions, VDD
+     - 1.55%
+     - 1.98%
+     - --
+   * - model against OpenROAD
+     - 0.21%
+     - 0.35%
+     - 0.34%
+   * - VDD margin
+     - fails
+     - 0.38%
+     - 0.77%
+
+The 4.64% of the first pass had loaded the top's cells at the tile's power density; with their
+measured power the narrow die still misses (3.53%). The widened die meets 3% at every offset but
+with a margin only 0.03% over the model's disagreement, so the top's grid gained an M7 pair
+halfway between the existing pairs over the tile column (``pdn.tcl``). The top's wires use about
+1% of M7's tracks over the tiles.
+
+Clock tree
+----------
+
+Port skew failed at 90.8 ps against 47.1 ps because the tree builder grows each tap and each
+clock gate's branch on its own. In top-flow-13 at SS, the retiming stage's five ungated control
+registers of each port and the four-register slices behind ``slice[8]``'s clock gate sat 91 to
+102 ps before the data registers behind the 64-register gates::
+
+    gen_retime[1].u_retime.out_drop          590.7 ps
+    gen_retime[1].u_retime.u_data_register   574.4 / 684.4 / 689.1 ps (min / mean / max)
+
+``clock_match.tcl`` now buffers, after the tree, each leaf branch that lies more than 15 ps
+before the mean of the registers, one buffer a round. On top-flow-13's tree it took 76 buffers in
+six rounds and left none early; on top-flow-15 80 buffers in five.
+
+The tile clock taps judged a trunk buffer's output, not the tile's pin, so the wire to the pin
+(up to 43 ps, with a 130 ps edge) was left out: 13 of the 16 tile clock pins were late against
+their target, which is why hold into the tiles failed at FF. ``tile_clock_taps.tcl`` now drives
+each tile clock pin with a ``BUFx12`` beside it, judges the pin, and then trims with ``BUFx4``
+stages while the pin stays early enough at both corners. On top-flow-13's tree the tiles then sit
+2 to 23 ps early at SS with edges of 20 to 29 ps. The tile's views are written for a 25 ps edge.
+
+Flat and hierarchical timing
+----------------------------
+
+``scripts/flat_timing.py`` now times each corner and mode a second time hierarchically and
+prints, for the worst flat endpoints, both slacks and their difference. On top-flow-13:
+
+.. list-table:: Flat against hierarchical, top-flow-13 (ps)
+   :header-rows: 1
+
+   * - mode, corner, check
+     - flat
+     - hierarchical
+     - cause of the difference
+   * - func SS setup, ``credits.grant_vc[2]`` in tile 6
+     - -204.29
+     - +181.77
+     - 1.2 ns edge on a 350 um pool grant net, unrepaired since the view had no pin limit
+   * - func FF hold, ``fec_`` inputs of tile 4
+     - -21.32
+     - -6.09
+     - the view was written for an ideal clock edge, the pin saw 130 ps (+14.2 ps), and flat
+       timing derates the tile's own paths (+7.5 ps)
+   * - func FF setup, ``egr_in_valid`` gates
+     - --
+     - --
+     - about -13 ps, mostly the input reference, which flat timing draws from every register
+
+With a trial view written for a 130 ps edge, the ten worst hold endpoints agreed within 1.1 ps.
+The derate on the tile's own paths is the part that a view can't carry; the top's timing ECO takes
+a hold margin of 15 ps for it.
+
+Abstract
+--------
+
+The eight end-of-line markers between ``egr_in_data[54]`` and ``[55]`` came from the abstract
+cutting ``egr_in_data[54]``'s M6 wire at the band's inner edge, 45 nm past its via landing, which
+is less than M6's 50 nm end-of-line width: the router then read the piece's long sides as line
+ends, 32 nm from ``[55]``'s cut corner. Pin shapes that run on into the interior now keep the
+layer's end-of-line width past the band, under the interior's obstruction. The two M4.S.2
+markers in tile 1's west band were a top wire 24 nm from a minimum-area patch of
+``egr_out_data[130]``: the abstract had read wires without their patches (39,858 in the tile, 532
+in the band). Patches are now decoded and go through the same band handling. On top-flow-13's
+routing, the router's own check with the new abstract no longer shows the eight markers, and now
+does show the patch conflict, with about ten more of the same kind that the old abstract hid.
+Global route on the new abstract is unchanged (0 overflow, the same blockages).
+
+Runs
+----
+
+top-flow-15 (``build/flow_l``) placed and routed globally the 100 um die on the first-pass
+abstract, to measure the budgets and try the clock changes: no global-route overflow, setup
+-33.2 ps after the tree at the flow's estimate (``egr_in_valid`` into tile 1), 3,178 hold
+buffers. It was not routed in detail.
