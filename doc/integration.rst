@@ -81,8 +81,9 @@ The manager keeps one access outstanding for each block. A request that arrives 
 being served is answered with status 3, and an access to a tile whose core side is in reset
 with status 1. A ring reset drops an access without a response, so the manager needs a time-out
 on each access. The latency of an access, through up to ten internal hops and the
-node's handshake into ``core_clk``, is to be measured. The register map is in *Interface*,
-"Tile registers" and "Top registers (unit 8)".
+node's handshake into ``core_clk``, has not been measured. Every register, with its address,
+fields, access, reset value and the rule when an access and a counter update meet, is in *Ring
+register map*.
 
 Scan
 ----
@@ -106,8 +107,11 @@ Scan
 The block is full scan with eight chains. Chains 0 to 6 hold ``core_clk`` flip-flops and chain 7
 ``ring_clk`` flip-flops. Each chain runs from the north edge through tile 0 to tile 7 and the top's
 flip-flops to the south edge. The kit's scan flip-flop has only an inverted output, so a chain's
-polarity follows from its stitched netlist. Chain lengths are estimated at about 6,700
-flip-flops for a ``core_clk`` chain, and the stitched lengths are to be measured.
+polarity follows from its stitched netlist. Each ``core_clk`` chain holds 731 or 732
+flip-flops in each tile and 712 or 713 of the top's own, about 6,565 in all, which takes 66 us to
+shift at 100 MHz. Chain 7 holds 145 ``ring_clk`` flip-flops in each tile and 252 of the top's,
+1,412 in all. The order is tile 0 to tile 7, then the top's own flip-flops. Shift runs with
+``scan_en`` at 1 on both clocks at 100 MHz; capture uses the functional clocks.
 
 Hand-off views
 --------------

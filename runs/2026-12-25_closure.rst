@@ -106,7 +106,7 @@ disagreement. Drop is in % of 0.7 V at 1.2 times the virus load, top and tile pa
    * - figure
      - narrow die, top-flow-13 final
      - 100 um die, top-flow-15 placed
-     - 100 um die with M7 pairs over the tiles
+     - 100 um die with M7 pairs over the tiles, top-flow-16 at global route
    * - top's own load
      - 34.6 mW (sign-off)
      - 34.6 mW and 7.9 mW estimated for the added wire
@@ -114,15 +114,15 @@ disagreement. Drop is in % of 0.7 V at 1.2 times the virus load, top and tile pa
    * - worst VDD
      - 3.53% at shift (25, 10), tile 0
      - 2.62% at shift (40, 10), tile 0
-     - 2.23%
+     - 2.23% at shift (40, 10), tile 0 (top 1.93%, tile 0.30%)
    * - worst VSS
      - 2.22%
      - 2.05%
-     - 1.95%
-   * - real positions, VDD
-     - 1.55%
-     - 1.98%
-     - --
+     - 1.95% at shift (40, 35), tile 7 (top 1.63%, tile 0.33%)
+   * - real positions, VDD and VSS
+     - 1.55%, 1.49%
+     - 1.98%, 1.45%
+     - 1.48%, 1.32%
    * - model against OpenROAD
      - 0.21%
      - 0.35%
@@ -136,7 +136,17 @@ The 4.64% of the first pass had loaded the top's cells at the tile's power densi
 measured power the narrow die still misses (3.53%). The widened die meets 3% at every offset but
 with a margin only 0.03% over the model's disagreement, so the top's grid gained an M7 pair
 halfway between the existing pairs over the tile column (``pdn.tcl``). The top's wires use about
-1% of M7's tracks over the tiles.
+1% of M7's tracks over the tiles. Tiles 0 and 7 at the die's ends are the worst (2.23% and
+2.17% VDD against at most 1.59% for tiles 1 to 6), where the end bump rows take ten positions
+against each edge over the sweep.
+
+The maps are ``images/llr_tile_drop_before_after.png`` (worst offset, narrow die above and
+100 um die below, VDD left and VSS right, 0 to 3% of 0.7 V), ``images/llr_tile_drop_worst_offset.png``
+and ``images/llr_tile_drop_positions.png`` (the eight real positions), from the top-flow-16 column
+above. The tile's own drop is largest over the CRC fold and along the east edge under the egress
+bus (0.73% at most), and at the worst offsets the top's is largest at the die's north and south
+ends. No strap, via or clock buffer was moved in the tile for its hot spots in this pass; the
+M7 pairs are the only change to either grid.
 
 Clock tree
 ----------

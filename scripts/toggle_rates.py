@@ -69,6 +69,7 @@ foreach lib [glob {library}/asap7sc7p5t_*_RVT_TT_*.lib* {library}/asap7sc7p5t_*_
     {library}/asap7sc7p5t_*_SLVT_TT_*.lib*] {{
   read_liberty $lib
 }}
+# tile views without clock-to-output arcs
 foreach lib {{{macros}}} {{
   read_liberty $lib
 }}
@@ -114,9 +115,17 @@ set own {{0 0 0}}
 set cells 0
 set macros 0
 set unknown 0
+set defaulted 0
 foreach inst [sta::network_leaf_instances] {{
   if {{[[[sta::sta_to_db_inst $inst] getMaster] isBlock]}} {{
     incr macros
+
+    # a macro output without a traced net falls back to OpenSTA's default input activity
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {{
+      if {{[$pin net] ne "NULL" && [lindex [get_property $pin activity] 2] ni {{user constant}}}} {{
+        incr defaulted
+      }}
+    }}
     continue
   }}
   if {{[$inst liberty_cell] eq "NULL"}} {{
@@ -135,9 +144,10 @@ lassign $own internal switching leakage
 puts [format "TOGGLE_OWN_MW %d %d %.4f %.4f %.4f" $cells $macros [expr {{$internal * 1e3}}] \\
   [expr {{$switching * 1e3}}] [expr {{$leakage * 1e3}}]]
 
-# OpenSTA leaves the activity of some pins unknown whatever is annotated on them, and gives their cells no
+# A pin that activity propagation never reaches stays unknown whatever is annotated on it, and its cell draws no
 # dynamic power.
 puts "TOGGLE_UNKNOWN $unknown"
+puts "TOGGLE_DEFAULTED $defaulted"
 """
 
 
@@ -224,6 +234,39 @@ def cell_models(netlist, path, extra=()):
     lines.append("/* verilator tracing_on */")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+
+
+def power_view(path, out):
+    """A copy of a macro's Liberty without its clock-to-output arcs, for report_power."""
+    # OpenSTA propagates activity forward from the graph's roots and across registers that it finds in Liberty, and
+    # a pin that it never visits stays unknown whatever is annotated on it. A tile's outputs are launched by
+    # clock-to-output arcs of a cell with no register in its view, so they and the cells that only they drive were
+    # never reached. Without those arcs each output is a root, and OpenSTA seeds it with its net's activity. The
+    # outputs then switch with zero slew, which raises the internal power of the cells that they drive by about 4%
+    # (0.1 mW of the top's under the virus).
+    view = os.path.join(out, os.path.basename(path).replace(".lib", "_power.lib"))
+    kept = []
+    group = None
+    depth = 0
+    with open(os.path.join(ROOT, path)) as handle:
+        for line in handle:
+            if group is None and re.match(r"\s*timing\s*\(\s*\)\s*\{", line):
+                group = []
+                depth = 0
+            if group is None:
+                kept.append(line)
+                continue
+            group.append(line)
+            depth += line.count("{") - line.count("}")
+            if depth == 0:
+                if not re.search(r"timing_type\s*:\s*(rising|falling)_edge\s*;", "".join(group)):
+                    kept.extend(group)
+                group = None
+    if group is not None:
+        sys.exit(f"toggle_rates: a timing group of {path} does not close")
+    with open(view, "w") as handle:
+        handle.writelines(kept)
+    return view
 
 
 def run(command, log, cwd=ROOT):
@@ -381,7 +424,7 @@ def level_power(out, level, test, activity):
     script = os.path.join(out, f"{prefix}power_{test}.tcl")
     with open(script, "w") as handle:
         handle.write(POWER_TCL.format(
-            library=LIBRARY, macros=" ".join(os.path.join(ROOT, path) for path in values["macros"]),
+            library=LIBRARY, macros=" ".join(power_view(path, out) for path in values["macros"]),
             odb=os.path.join(ROOT, values["results"], "6_final.odb"),
             spef=os.path.join(ROOT, SPEF.format(level=values["design"])),
             sdc=os.path.join(ROOT, f"constraints/{values['design']}_func.sdc"), activity=activity))
@@ -393,7 +436,8 @@ def level_power(out, level, test, activity):
     own = re.search(r"^TOGGLE_OWN_MW (\d+) (\d+) ([\d.]+) ([\d.]+) ([\d.]+)$", text, re.MULTILINE)
     annotated = re.search(r"^TOGGLE_ANNOTATED (\d+) of (\d+) nets$", text, re.MULTILINE)
     unknown = re.search(r"^TOGGLE_UNKNOWN (\d+)$", text, re.MULTILINE)
-    if not (total and own and annotated and unknown):
+    defaulted = re.search(r"^TOGGLE_DEFAULTED (\d+)$", text, re.MULTILINE)
+    if not (total and own and annotated and unknown and defaulted):
         sys.exit(f"toggle_rates: no power in {log}")
     cells, macros = int(own.group(1)), int(own.group(2))
     internal, switching, leakage = (float(own.group(index)) for index in (3, 4, 5))
@@ -402,7 +446,7 @@ def level_power(out, level, test, activity):
         sys.exit(f"toggle_rates: {log} has no cells, or under 99% of its nets annotated")
     return {"total": float(total.group(1)), "cells": cells, "macros": macros, "dynamic": internal + switching,
             "leakage": leakage, "annotated": int(annotated.group(1)), "nets": int(annotated.group(2)),
-            "unknown": int(unknown.group(1))}
+            "unknown": int(unknown.group(1)), "defaulted": int(defaulted.group(1))}
 
 
 def gate_nets(scopes, level):
@@ -548,6 +592,9 @@ def main():
         print_level(level, level_rows[level])
     for level in levels:
         for test, rates, power in level_rows[level]:
+            if power["defaulted"]:
+                sys.exit(f"toggle_rates: {power['defaulted']} tile macro outputs of {LEVELS[level]['design']} have no "
+                         f"traced activity under +test={test}, so OpenSTA gave them its default")
             if power["unknown"]:
                 sys.exit(f"toggle_rates: {power['unknown']} own cells of {LEVELS[level]['design']} have no activity "
                          f"in OpenSTA's power under +test={test}, so their dynamic power is missing")

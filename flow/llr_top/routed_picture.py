@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# $PYTHON_EXE flow/llr_top/routed_picture.py 6_final.gds asap7.lyp PICTURE.png Y_LOW Y_HIGH
+# $PYTHON_EXE flow/llr_top/routed_picture.py 6_final.gds asap7.lyp PICTURE.png Y_LOW Y_HIGH [WIDTH]
 # The top's own wires on M2 to M7 in one band of the die's height, with the tiles' outlines but
 # not their insides, north at the top.
 import os
@@ -17,6 +17,7 @@ COLORS = {"M2": 0x6080a0, "M3": 0xc0a040, "M4": 0x3070ff, "M5": 0xe05030, "M6": 
 
 def main():
     gds, layer_properties, picture, y_low, y_high = sys.argv[1:6]
+    width = int(sys.argv[6]) if len(sys.argv) > 6 else WIDTH
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
     view.set_config("grid-visible", "false")
@@ -33,8 +34,8 @@ def main():
     outline = view.cellview(0).cell.dbbox()
     box = db.DBox(outline.left, float(y_low), outline.right, float(y_high))
     view.zoom_box(box)
-    height = round(WIDTH * box.height() / box.width())
-    view.save_image(picture, WIDTH, height)
+    height = round(width * box.height() / box.width())
+    view.save_image(picture, width, height)
 
 
 main()
