@@ -296,3 +296,36 @@ the last column.
      - 16,571 own
      - --
      - ``2026-12-24_top_route.rst``
+   * - tile-clean-2, new budgets
+     - tile
+     - whole sign-off run at the budgets from the 100 um die (same GDS), SIGNOFF PASS
+     - +2.8 (sign-off, SS)
+     - 0
+     - +9.3 (sign-off, FF)
+     - --
+     - 0
+     - 21,352
+     - 4,343 (placed and routed)
+     - ``2026-12-25_closure.rst``
+   * - top-flow-15
+     - top
+     - global route (100 um die, first-pass abstract)
+     - -33.2 (after the tree)
+     - -224.3 (after the tree)
+     - repaired (3,178 buffers)
+     - 0 (global route)
+     - not run
+     - 16,571 own
+     - --
+     - ``2026-12-25_closure.rst``
+   * - top-flow-16
+     - top
+     - global route (100 um die, M7 pairs, new abstract and views, matched clock branches and tile clock drivers)
+     - -36.1 (after the tree)
+     - -245.5 (after the tree)
+     - repaired (7,358 buffers)
+     - 0 (global route)
+     - --
+     - 16,571 own
+     - --
+     - ``2026-12-25_closure.rst``

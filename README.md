@@ -81,7 +81,7 @@ on the right), and its placed picture of top-flow-9 in `runs/images/llr_top_flow
 | `model/` | Python reference model, Murphi protocol models |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | ORFS configuration and Tcl hooks for each level, shared scan scripts |
-| `scripts/` | the project's own checks: floorplan, scan shift, reset, flat timing, Vt share, utilization, drop sweep, toggle rates |
+| `scripts/` | the project's own checks: floorplan, port budgets, scan shift, reset, flat timing, Vt share, utilization, drop sweep, toggle rates, ring map, hand-off |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification, interface, integration notes, design review |
@@ -102,9 +102,12 @@ OpenROAD, Verilator, Icarus Verilog, Python 3.11, and for `make model` the Debia
 | `make model` | the Python model's tests and both Murphi models (outside CI) |
 | `make tile-place`, `make top-place` | a level through global placement |
 | `make tile`, `make top` | a level to GDS |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs, then the project's own checks (not yet run end to end) |
-| `make top-eco` | the scripted ECO on the routed top: port net names and the supplies of dont-touch cells |
-| `make top-eco-timing` | the scripted timing ECO on sign-off's parasitics (run once, not yet in `make top`) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlists, SPEF, SDC and sign-off reports into `build/handoff` |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs with `--record`, then the project's own checks (not yet run end to end) |
+| `make top-eco`, `make top-eco-timing` | the scripted ECO stages of `make top` on the routed top: port net names and supplies, then hold, slew and setup repair on sign-off's parasitics |
+| `make port-budgets` | the tile's port budgets that the top leaves, read on the top's placed database |
+| `make drop-sweep` | the tile cell's drop at every bump offset and at the real positions, with the model's margin against OpenROAD's analysis |
+| `make toggle-rates` | power-virus and workload toggle rates and power of both levels on the routed databases |
+| `make ring-map` | the ring register map from the RTL (`CHECK=1` compares the committed map) |
+| `make handoff` | GDS, LEF and Liberty of both levels, netlists, SPEF, SDC, timing, port and drop reports, the ring map and a manifest into `build/handoff` |
 
 Builds go to `build/`.
