@@ -1,3 +1,5 @@
+source $::env(TOP_FLOW_DIR)/pdn_edges.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

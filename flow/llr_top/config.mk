@@ -64,6 +64,8 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # bumps
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/bumps.tcl
+# the core's strap pieces and vias below M6 stay this far from the east pins (pdn_edges.tcl)
+export PDN_EDGE_CLEARANCE = 1.0
 export BUMP_PITCH = 50
 export BUMP_PAD = 20
 export BUMP_SOURCES = $(RESULTS_DIR)/llr_top_bumps.toml
