@@ -223,3 +223,139 @@ top-flow-15 (``build/flow_l``) placed and routed globally the 100 um die on the 
 abstract, to measure the budgets and try the clock changes: no global-route overflow, setup
 -33.2 ps after the tree at the flow's estimate (``egr_in_valid`` into tile 1), 3,178 hold
 buffers. It was not routed in detail.
+
+top-flow-16 (``build/flow_m``) is the 100 um die with the M7 pairs, the new abstract and views
+(pin limits, 25 ps clock edge), matched clock branches (73 buffers) and driven tile clock pins.
+After the tree its setup was -36.1 ps at the flow's estimate on ``egr_in_valid`` into tiles 1 and
+6, and 7,358 hold buffers were placed (the first hold miss was -76.8 ps on the pool's return
+registers). The tile clock search left four tiles' ``core_clk`` pins 13 to 25 ps late at the fast
+corner against their target: each driver's wire loads the trunk, so the choice for one tile moves
+the others, and three settling rounds did not converge. Global route had no overflow.
+
+Its first detailed route stalled at 1,577 violations after 15 passes, 1,569 of them within
+0.3 um of the east edge::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:xbar_data[3154]
+        bbox = (99.7050, 159.5860) - (99.7200, 159.5870) on Layer M3
+
+The core's M5 pairs repeat every 2.16 um from the west edge, so on the 100.008 um die the last
+VSS strap landed at x = 99.60 to 99.72 um, and its M2 to M5 via stacks stood beside the east pins.
+``pdn_edges.tcl`` now removes strap pieces and vias below M6 within 1 um of the east edge after
+the grid is built (13,838 shapes), and the route was started again from the global route with the
+same script applied to it.
+
+
+The second detailed route converged like top-flow-13's (9,073 violations after the first pass,
+2,170 after the second, 7 from the twentieth on). The seven left are end-of-line keep-outs on M6
+at x = 61.91 um, the band's inner edge of seven tiles, between ``egr_in_data[54]`` and ``[55]``:
+lengthening the cut piece past the band had cleared them on top-flow-13's routing, but not in a
+new route. The names ECO found nothing to do (0 port nets renamed, 0 supply pins unconnected),
+since the flow's scripts no longer cause either.
+
+Sign-off of top-flow-16
+-----------------------
+
+The whole run (``signoff run signoff/llr_top.toml -j 10 --record``) was made on the routed
+database before its timing ECO. The ECO was started beside it on sign-off's parasitics and
+grew to 20.5 GB, and the kernel then killed the run's routing-rules step (13.4 GB); the ECO was
+stopped and the routing check was run again alone (``--only routing``). Nothing of the ECO
+reached the database.
+
+.. list-table:: Whole sign-off run, top-flow-16 (before the timing ECO)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, structure, placement, design, crossings, equiv, grid, parasitics, bench,
+       corners, LVS, RTL, power, IR, coverage, gate simulation, mutants
+     - pass
+   * - DRC
+     - no marker in the 245 windows drawn (the pending row for the two M4.S.2 markers is
+       removed)
+   * - slack
+     - setup -111.22 ps at SS on 41 endpoints; hold -15.8 ps at FF on 329, -4.6 ps at TT on 10
+   * - electrical
+     - 49 pins over 320 ps at SS, 38 at TT and FF
+   * - macros
+     - 2,406 tile pins differ from the LEF given
+   * - routing
+     - rules step killed in the whole run (memory); see the run alone
+
+The worst setup path starts at ``u_pool_reset_pipe/stage[1]``, which ``clock_match.tcl`` had put
+behind ``clock_match_47`` (its leaf branch was early), so it launches 55 ps late, into the pool's
+synchronous-reset fanout of about 350 registers through ``BUFx2`` and ``BUFx3`` buffers with 134
+to 186 ps edges::
+
+    0.7028 ^ u_pool_reset_pipe/stage[1]$_DFF_P_/CLK
+    1.2120 ^ place22405/Y (BUFx2_ASAP7_75t_L)
+    1.6167 v u_credit_pool.gen_vc[3].room[6]$_SDFF_PN0_/D        -0.111 slack
+
+Matching a leaf branch ignores what its registers launch; the reset pipe's fanout was already
+the top's longest path. The hold misses are the retiming stage's scan hops at FF, which the
+ECO's hold repair on sign-off's parasitics is meant to take.
+
+The macro check compares the LEF given with the tile master in the top's database: the pin
+shapes that the abstract lengthened past its band by the end-of-line width reached into the
+interior obstruction, and the database kept them clipped at the band. The reach is removed from
+``abstract.py``; its patches stay.
+
+Flat against hierarchical, top-flow-16
+--------------------------------------
+
+.. list-table:: Flat and hierarchical timing (ps), worst endpoints
+   :header-rows: 1
+
+   * - mode, corner, check
+     - flat
+     - hierarchical
+     - difference
+   * - func SS setup, pool registers
+     - -111.22
+     - -111.22
+     - 0.00 on the ten worst
+   * - func SS setup, ``scan_out[6]``
+     - -67.71
+     - -30.61
+     - -37.10
+   * - func SS hold, retiming registers fed by ``xbar_``
+     - -12.65
+     - +9.32
+     - -22.0
+   * - func FF hold
+     - -24.03
+     - -15.81
+     - -8.2
+
+The tile pins' limits did their work: the 350 um grant net is buffered, and the pool's setup
+paths read the same flat and hierarchical. The hold on the tiles' ``xbar_`` outputs is 22 ps
+worse flat: flat timing derates each tile's own clock path, which the views can't carry, and
+takes its port reference from every register, tiles included (558.6 ps early at SS against
+587.7 ps hierarchically). The paths that start at a port (``scan_out[6]``) differ by that
+reference as well. Agreement within a few picoseconds is therefore reached on the register
+paths into the pool but not on the tiles' outputs.
+
+Drop on the routed top
+----------------------
+
+``make drop-sweep`` on top-flow-16's routed database, with the top's own cells at the 37.74 mW
+of its sign-off power run (the virus run, 9% over the narrow die's 34.62 mW):
+
+.. list-table:: Drop at 1.2 times the virus load, top-flow-16
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+   * - worst offset, total (top + tile)
+     - 1.98% (1.68 + 0.30), tile 0, shift (40, 10)
+     - 1.76% (1.18 + 0.58), tile 0, shift (90, 15)
+   * - eight real positions, worst
+     - 1.40%
+     - 1.26%
+   * - model against OpenROAD
+     - 0.13%
+     - 0.13%
+   * - margin to 3%
+     - 1.02%
+     - 1.25%

@@ -9,68 +9,66 @@ crossbar's 576-bit egress bus through in exactly two cycles. The top `llr_top` h
 hardened `llr_tile` copies in one column and a spine with the crossbar retiming stage, a credit
 pool shared across the ports, the register-ring controller and the reset synchronizers.
 
-![routed tile](runs/images/llr_tile_routed.png)
+![routed tile](runs/images/llr_tile_routed.png) ![whole top](runs/images/llr_top_routed_whole.png)
 
-The routed tile (run tile-close-2), 54.3 by 135.5 um, west edge on the left: horizontal
-wires in blue, vertical in red, M6 power straps in green. The rebuilt tiles of tile-clean-1 and
-tile-clean-2 have the same floorplan.
+The routed tile (54.3 by 135.5 um, west edge on the left: horizontal wires in blue, vertical in
+red, M6 power straps in green), and the whole routed top of top-flow-16 at the same scale as
+its height allows (100.0 by 1,108.6 um, tile 0 at the north): the tile column with the top's M7
+pairs over it, and the spine on the right.
 
 ## Status
 
-The design is **not signed off**. The tile `llr_tile`, rebuilt by `make tile` in an empty
-folder on this machine (run tile-clean-2), gives **SIGNOFF PASS** in a whole run of both modes.
-The top `llr_top` is now routed and streamed to GDS with the tiles merged (run top-flow-13,
-`runs/2026-12-24_top_route.rst`), and its first whole sign-off run, both modes, has been made
-and read: SIGNOFF FAIL with 21 checks passed, among them LVS, IR drop, power, the bench, gate
-simulation, equivalence, coverage and mutants. It failed slack (setup -0.77 ps on one endpoint,
-hold -6.2 ps at FF on 210), electrical (13 pins over the slew limit), clocks (port skew 90.8 ps
-against 47.1 ps), routing (eight false end-of-line keep-outs between two tile pins that the
-tile's abstract cuts), DRC (two M4 spacing markers), crossings (since listed; passes alone),
-exceptions (reasons since added, not run again), levels (the tile's report predated a top-only
-RTL file; the tile's whole run was made again and passes) and record (no `--record` run yet);
-every miss stands in `signoff/pending` with its figure. What made the top
-routable: a tile abstract that shows the tile's real shapes in a 1.0 um band along its edges
-(`flow/llr_tile/abstract.py`), since the stock abstract blocked every tile pin's gcell, and a
-spine of 26.24 um (die 83.97 x 1,108.62 um), since about 880 of the credit pool's nets cross
-its middle. Flat timing across both levels fails (setup -204 ps on a long, unbuffered net from
-the pool into tile 6; hold -21 ps at FF on the `fec_` inputs into the tiles), and so does the
-worst-offset drop sweep (4.64% on VDD where one bump column lands on the die; the eight real
-positions are at 1.70% at most). A scripted timing ECO (`make top-eco-timing`: 52 slew buffers,
-704 hold buffers, routed with the same 8 false violations) has run once on top-flow-13 but has no
-sign-off run yet, so it is not part of `make top`. RTL freeze is declared at `bcb7ec0`, the last change to
-`rtl/`: none of these misses calls for an RTL change. Figures come from the runs named,
-recorded in `runs/`; the top's are from commit `fe3216f` or later as stated there.
+The design is **not signed off**. Figures below are from commit `c2b7e90` and the runs named;
+run records are in `runs/`, the closure of this pass in `runs/2026-12-25_closure.rst`.
+
+- `llr_tile` (tile-clean-2) gives **SIGNOFF PASS** in a whole run of both modes at the port
+  budgets derived for the 100 um die (`--record` run, in `runs/signoff.csv`).
+- `llr_top` (top-flow-16) is routed to GDS on the new outline: die 100.008 by 1,108.62 um, two
+  bump periods wide, with M7 pairs over the tile column, the new tile abstract and views, matched
+  clock branches and driven tile clock pins. Its whole sign-off run was made **before its timing
+  ECO**: the ECO was started beside the sign-off run and stopped when the two overran the
+  machine's memory, which also killed the run's routing-rules step (run again alone). Every miss
+  stands in `signoff/pending` with its figure.
+- Closed in this pass: the drop at every bump offset (1.98% VDD at the worst offset on the
+  routed top with its measured virus power, margin 1.02% against the model's 0.13% disagreement
+  with OpenROAD), the two M4 DRC markers (patches now in the tile abstract; the deck finds none),
+  the flat run's -204 ps setup miss (tile views with pin limits; flat and hierarchical now agree
+  to 0.00 ps on the worst setup paths), the top's toggle-rate count and the ring register map.
+- Open: top setup -111.2 ps (pool reset fanout from a register that the clock matching delayed
+  by 55 ps) and hold -15.8 ps at FF (retiming scan hops), 49 slew pins, seven false end-of-line
+  router markers at the tile abstract's band, the macro check (the abstract's pin shapes reached
+  past its band in this route; the reach is now removed), flat hold on the tiles' outputs
+  (-24 ps at FF flat against -15.8 ps hierarchical), and the items named in `signoff/pending`.
+  RTL freeze stands at `bcb7ec0`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained throughput per port | at least 544 Gb/s | 544.0 Gb/s | bench `+test=workload` |
 | acknowledgment or replay after a flit's last word | at most 6 cycles | 5 (edge 5), every flit | bench assertion, all runs |
 | egress bus port to port | exactly 2 cycles | 2, every word | bench assertion, all runs |
-| setup at SS, 0.63 V, 100 C, 5% OCV, tile | slack at least 0 | +19.5 ps | tile-clean-2, sign-off |
+| setup at SS, 0.63 V, 100 C, 5% OCV, tile | slack at least 0 | +2.8 ps at the new budgets | tile-clean-2, sign-off |
 | hold at SS and FF, tile | slack at least 0 | +9.3 ps (FF) | tile-clean-2, sign-off |
-| setup and hold, top | slack at least 0 | setup -0.77 ps at SS (one endpoint), hold -6.2 ps at FF (210 endpoints) | top-flow-13, sign-off |
-| tile outline | 1 : 2.5, long edges east and west, 52% | 54.27 x 135.54 um, 51.65% at the floorplan, 63.1% final | tile-clean-2 |
+| setup and hold, top | slack at least 0 | setup -111.2 ps at SS (41 endpoints), hold -15.8 ps at FF (329 endpoints), before the timing ECO | top-flow-16, sign-off |
+| tile outline | 1 : 2.5, 52%; die area at most 7,356 um2 | 54.27 x 135.54 um, 7,355.8 um2 | tile-clean-2 |
 | tile cells | planned 21,000 | 21,352 synthesized (`VC_COUNT` 6) | tile-clean-2 |
-| top cells | planned 16,000 | 16,571 synthesized, own logic; 5,385 um2 of the top's own cells after routing | top-flow-13 |
-| top die | west channel, tile column, spine | 83.97 x 1,108.62 um: west channel 3.46 um, channels between tiles 2.70 um, spine 26.24 um | top-flow-13 |
-| SLVT share, each level | at most 35% of cells | 0% at both levels (LVT and RVT only) | tile-clean-2, top-flow-9 after the tree |
-| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile M1 to M6; top M2 to M7, no global-route overflow, 8 detailed-route violations left (false, from the abstract) | tile-clean-2, top-flow-13 |
-| scan shift through every chain | pattern out after the chain length | tile 8 chains pass; top 8 chains pass, on the final netlists | `make scan-shift` on top-flow-13 |
-| no unknown control output after reset | four-state simulation | passes at 80 ns | `make reset-sim` |
-| static IR drop, tile's share at the power-virus run's power | at most 1.25% per rail | 0.61% VDD, 0.59% VSS, from the tile's M6 pins | tile-clean-2, sign-off |
-| static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | 4.64% VDD (fails, at the two offsets with one VDD bump column on the die), 2.70% VSS; 1.70% at most at the eight real positions | `make drop-sweep` on top-flow-13 |
-| power-virus and workload toggle rates | recorded side by side | tile 0.324 and 0.199 toggles a net a cycle, 24.97 and 18.07 mW | `make toggle-rates` |
-| mutants | 26 of 30, 14 of 20 control | tile 28 and 18, top 29 and 15 | sign-off runs of this session |
-| coverage, lines and branches | 90% | tile 100% and 99.3%, top 100% and 98.9% | bench record, CI |
-| flat timing across both levels | slack at least 0 | setup -204.29 ps (func, SS), hold -21.32 ps (FF) | `scripts/flat_timing.py` on top-flow-13 |
-| sign-off at both levels | SIGNOFF PASS | tile PASS (run again on the same GDS); top SIGNOFF FAIL in its first whole run, 21 checks passed, misses in `signoff/pending` | tile-clean-2, top-flow-13 |
+| top cells | planned 16,000 | 16,571 synthesized, own logic | top-flow-16 |
+| top die | west channel, tile column, spine | 100.008 x 1,108.62 um: west channel 8.64 um, channels between tiles 2.70 um, spine 37.10 um | top-flow-16 |
+| SLVT share, each level | at most 35% of cells | 0% at both levels (tile 25.3% LVT, top 17.2% LVT) | tile-clean-2, top-flow-16 |
+| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | top M2 to M7, no global-route overflow, 7 router markers left (false, at the tile abstract's band) | top-flow-16 |
+| scan shift through every chain | pattern out after the chain length | tile and top, 8 chains each pass (core chains 6,560 to 6,569 flip-flops, ring chain 1,412) | `make scan-shift` on top-flow-16 |
+| no unknown control output after reset | four-state simulation | passes | `make reset-sim` |
+| static IR drop, each level's share at the power-virus run's power | at most 1.25% per rail | tile 0.61% VDD, 0.59% VSS; top passes | tile-clean-2 and top-flow-16, sign-off |
+| static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | 1.98% VDD (top 1.68%, tile 0.30%), 1.76% VSS; 1.40% and 1.26% at the eight real positions | `make drop-sweep` on top-flow-16, top at 37.74 mW |
+| power-virus and workload toggle rates | recorded side by side | tile 0.368 and 0.226 toggles a net a cycle, 25.07 and 18.19 mW; top's own cells 0.508 and 0.310, 34.72 and 22.69 mW (top-flow-13) | `make toggle-rates` |
+| mutants | 26 of 30, 14 of 20 control | tile 28 and 18, top 29 and 17 | bench with the ring map test |
+| coverage, lines and branches | 90% | tile 100% and 99.3%, top 100% and 98.9% | sign-off, CI |
+| flat timing across both levels | slack at least 0 | setup -111.22 ps (SS), hold -24.03 ps (FF) | `scripts/flat_timing.py` on top-flow-16 |
+| sign-off at both levels | SIGNOFF PASS | tile PASS; top not signed off (see above) | tile-clean-2, top-flow-16 |
 
-The hot-spot maps of the drop sweep are in `runs/images/llr_tile_drop_*.png` (grid of
-top-flow-13). The top's routed wires around the credit pool are in
-`runs/images/llr_top_routed_pool.png` (y = 480 to 630 um, tiles 3 and 4 on the left, the spine
-on the right), and its placed picture of top-flow-9 in `runs/images/llr_top_flow9_placed.png`.
-
-![top routed around the pool](runs/images/llr_top_routed_pool.png)
+The drop maps before and after the outline change are `runs/images/llr_tile_drop_before_after.png`
+(worst offset, 84 um die above and 100 um die below, VDD left and VSS right, 0 to 3% of 0.7 V),
+with the worst offset and the eight real positions of top-flow-16 beside it. The top's routed
+wires around the credit pool are `runs/images/llr_top_routed_pool.png` (y = 480 to 630 um).
 
 ## Layout of the repository
 
