@@ -284,7 +284,7 @@ reached the database.
 
 The worst setup path starts at ``u_pool_reset_pipe/stage[1]``, which ``clock_match.tcl`` had put
 behind ``clock_match_47`` (its leaf branch was early), so it launches 55 ps late, into the pool's
-synchronous-reset fanout of about 350 registers through ``BUFx2`` and ``BUFx3`` buffers with 134
+synchronous-reset fanout through ``BUFx2`` and ``BUFx3`` buffers with 134
 to 186 ps edges::
 
     0.7028 ^ u_pool_reset_pipe/stage[1]$_DFF_P_/CLK
