@@ -280,7 +280,14 @@ reached the database.
    * - macros
      - 2,406 tile pins differ from the LEF given
    * - routing
-     - rules step killed in the whole run (memory); see the run alone
+     - rules step killed in the whole run (memory)
+   * - clocks
+     - port skew 35.0 ps at SS against 47.1 ps (passes); clock slew 106.6 ps at TT against
+       60 ps on 21 of the pool's clock pins
+   * - exceptions, levels, record
+     - pass; failed only because their pending rows held nothing, and the rows are removed
+   * - verdict
+     - SIGNOFF FAIL, 21 checks passed; IR 0.87%, power 238.3 mW, mutants 96.7% and 85%
 
 The worst setup path starts at ``u_pool_reset_pipe/stage[1]``, which ``clock_match.tcl`` had put
 behind ``clock_match_47`` (its leaf branch was early), so it launches 55 ps late, into the pool's

@@ -27,15 +27,22 @@ run records are in `runs/`, the closure of this pass in `runs/2026-12-25_closure
   bump periods wide, with M7 pairs over the tile column, the new tile abstract and views, matched
   clock branches and driven tile clock pins. Its whole sign-off run was made **before its timing
   ECO**: the ECO was started beside the sign-off run and stopped when the two overran the
-  machine's memory, which also killed the run's routing-rules step (run again alone). Every miss
-  stands in `signoff/pending` with its figure.
+  machine's memory, which also killed the run's routing-rules step. It ended **SIGNOFF FAIL with
+  21 checks passed** (LVS, IR 0.87%, power 238.3 mW, bench, gate simulation, equivalence,
+  coverage, mutants 96.7% and 85% control among them); open: slack, electrical, clocks,
+  routing; failed: macros, and DRC, exceptions, levels and record only because their pending
+  rows had nothing left to hold (those rows are removed, and the run's figures are in
+  `runs/signoff.csv`). Port skew now passes (35.0 ps against 47.1 ps). Every miss stands in
+  `signoff/pending` with its figure.
 - Closed in this pass: the drop at every bump offset (1.98% VDD at the worst offset on the
   routed top with its measured virus power, margin 1.02% against the model's 0.13% disagreement
   with OpenROAD), the two M4 DRC markers (patches now in the tile abstract; the deck finds none),
   the flat run's -204 ps setup miss (tile views with pin limits; flat and hierarchical now agree
-  to 0.00 ps on the worst setup paths), the top's toggle-rate count and the ring register map.
+  to 0.00 ps on the worst setup paths), port skew (leaf clock branches matched to the mean),
+  exceptions and levels, the top's toggle-rate count and the ring register map.
 - Open: top setup -111.2 ps (pool reset fanout from a register that the clock matching delayed
-  by 55 ps) and hold -15.8 ps at FF (retiming scan hops), 49 slew pins, seven false end-of-line
+  by 55 ps) and hold -15.8 ps at FF (retiming scan hops), 49 slew pins, clock slew 106.6 ps at TT
+  on 21 of the pool's clock pins, seven false end-of-line
   router markers at the tile abstract's band, the macro check (the abstract's pin shapes reached
   past its band in this route; the reach is now removed), flat hold on the tiles' outputs
   (-24 ps at FF flat against -15.8 ps hierarchical), and the items named in `signoff/pending`.
@@ -57,13 +64,14 @@ run records are in `runs/`, the closure of this pass in `runs/2026-12-25_closure
 | routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | top M2 to M7, no global-route overflow, 7 router markers left (false, at the tile abstract's band) | top-flow-16 |
 | scan shift through every chain | pattern out after the chain length | tile and top, 8 chains each pass (core chains 6,560 to 6,569 flip-flops, ring chain 1,412) | `make scan-shift` on top-flow-16 |
 | no unknown control output after reset | four-state simulation | passes | `make reset-sim` |
-| static IR drop, each level's share at the power-virus run's power | at most 1.25% per rail | tile 0.61% VDD, 0.59% VSS; top passes | tile-clean-2 and top-flow-16, sign-off |
+| static IR drop, each level's share at the power-virus run's power | at most 1.25% per rail | tile 0.61% VDD, 0.59% VSS; top 0.87% | tile-clean-2 and top-flow-16, sign-off |
 | static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | 1.98% VDD (top 1.68%, tile 0.30%), 1.76% VSS; 1.40% and 1.26% at the eight real positions | `make drop-sweep` on top-flow-16, top at 37.74 mW |
 | power-virus and workload toggle rates | recorded side by side | tile 0.368 and 0.226 toggles a net a cycle, 25.07 and 18.19 mW; top's own cells 0.508 and 0.310, 34.72 and 22.69 mW (top-flow-13) | `make toggle-rates` |
-| mutants | 26 of 30, 14 of 20 control | tile 28 and 18, top 29 and 17 | bench with the ring map test |
+| mutants | 26 of 30, 14 of 20 control | tile 28 and 18, top 29 and 17 | sign-off, bench with the ring map test |
+| port skew, top | at most 47.1 ps | 35.0 ps at SS | top-flow-16, sign-off |
 | coverage, lines and branches | 90% | tile 100% and 99.3%, top 100% and 98.9% | sign-off, CI |
 | flat timing across both levels | slack at least 0 | setup -111.22 ps (SS), hold -24.03 ps (FF) | `scripts/flat_timing.py` on top-flow-16 |
-| sign-off at both levels | SIGNOFF PASS | tile PASS; top not signed off (see above) | tile-clean-2, top-flow-16 |
+| sign-off at both levels | SIGNOFF PASS | tile PASS; top SIGNOFF FAIL, 21 checks passed (see above) | tile-clean-2, top-flow-16 |
 
 The drop maps before and after the outline change are `runs/images/llr_tile_drop_before_after.png`
 (worst offset, 84 um die above and 100 um die below, VDD left and VSS right, 0 to 3% of 0.7 V),
