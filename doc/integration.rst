@@ -3,8 +3,7 @@ Integration notes
 
 Kitimat-LLR is placed eight times in the switch, each copy between the crossbar on its east side
 and the transmit blocks of its eight ports on its west side. Ports, registers and the reset
-contract are in *Interface*. Sizes, budgets and targets are in *Kitimat-LLR specification*. A
-figure marked as to be measured has no measured value yet.
+contract are in *Interface*. Sizes, budgets and targets are in *Kitimat-LLR specification*.
 
 Placement
 ---------
@@ -60,7 +59,9 @@ Clocks and resets
      - active low, asynchronous, held low for at least 80 ns
 
 The two resets may be asserted alone or together, in any order, and the block synchronizes
-both. The clock insertion delay at the pins is to be measured from the routed block.
+both. The mean clock arrival at the block's registers, from the clock pins, is 632 ps for
+``core_clk`` and 574 ps for ``ring_clk`` at SS, 495 and 453 ps at TT, and 415 and 383 ps at FF
+(top-flow-16, sign-off).
 
 A core reset is a link reset. After it the tile expects sequence number 0 and reports an
 acknowledgment of 4095, so the link partner must restart its sequence as well. Words that arrive
@@ -165,5 +166,33 @@ the two rails alternating as a checkerboard, with each bump landing on the block
 under a 20 um square. The block's M8 and M9 mesh spreads the current to the tiles. The drop is
 checked at the worst offset of the array against a tile, found in steps of at most 5 um over
 one period, so the array may sit at any offset to the block as long as its pitch and
-checkerboard are kept. The drop at both levels, and the power under the power-virus run and the
-sustained workload, are to be measured.
+checkerboard are kept. At 1.2 times the power-virus load a tile cell drops at most 1.98% on VDD
+and 1.76% on VSS at the worst offset, and 1.40% and 1.26% at the array position of the sign-off
+run, against 3% (top-flow-16).
+
+.. list-table:: Power at TT
+   :header-rows: 1
+
+   * - run
+     - each tile
+     - top's own cells
+     - block
+   * - power virus (``+test=virus``)
+     - 25.07 mW
+     - 37.74 mW
+     - 238.3 mW
+   * - sustained workload (``+test=workload``)
+     - 18.19 mW
+     - 22.69 mW (first-pass database)
+     - about 168 mW
+
+The virus figures are sign-off's on top-flow-16; the workload's top figure comes from the
+toggle-rate run on the first full pass's routed top, which has not been repeated on
+top-flow-16.
+
+Not checked
+-----------
+
+The ring's access latency, glitch power, and the top's timing after its timing ECO have not been
+measured. The block is not signed off: the open items are listed with their figures in the
+project's pending list and README.
