@@ -280,7 +280,8 @@ reached the database.
    * - macros
      - 2,406 tile pins differ from the LEF given
    * - routing
-     - rules step killed in the whole run (memory)
+     - rules step killed in the whole run (memory); run alone (``--only routing``), the
+       seven M6 end-of-line keep-outs at x = 61.91 um and nothing else
    * - clocks
      - port skew 35.0 ps at SS against 47.1 ps (passes); clock slew 106.6 ps at TT against
        60 ps on 21 of the pool's clock pins

@@ -27,7 +27,8 @@ run records are in `runs/`, the closure of this pass in `runs/2026-12-25_closure
   bump periods wide, with M7 pairs over the tile column, the new tile abstract and views, matched
   clock branches and driven tile clock pins. Its whole sign-off run was made **before its timing
   ECO**: the ECO was started beside the sign-off run and stopped when the two overran the
-  machine's memory, which also killed the run's routing-rules step. It ended **SIGNOFF FAIL with
+  machine's memory, which also killed the run's routing-rules step (run alone, it finds only the
+  seven false end-of-line markers). It ended **SIGNOFF FAIL with
   21 checks passed** (LVS, IR 0.87%, power 238.3 mW, bench, gate simulation, equivalence,
   coverage, mutants 96.7% and 85% control among them); open: slack, electrical, clocks,
   routing; failed: macros, and DRC, exceptions, levels and record only because their pending
