@@ -47,7 +47,8 @@ run records are in `runs/`, the closure of this pass in `runs/2026-12-25_closure
   router markers at the tile abstract's band, the macro check (the abstract's pin shapes reached
   past its band in this route; the reach is now removed), flat hold on the tiles' outputs
   (-24 ps at FF flat against -15.8 ps hierarchical), and the items named in `signoff/pending`.
-  RTL freeze stands at `bcb7ec0`.
+  RTL freeze stands at `bcb7ec0`. `make handoff` builds every view from top-flow-16 and the two
+  sign-off runs (107 files, 555 MB in `build/handoff`), so they are views of an unsigned top.
 
 | target | specification | measured | run |
 |---|---|---|---|
