@@ -18,8 +18,11 @@ pairs over it, and the spine on the right.
 
 ## Status
 
-The design is **not signed off**. Figures below are from commit `c2b7e90` and the runs named;
-run records are in `runs/`, the closure of this pass in `runs/2026-12-25_closure.rst`.
+The design is **not signed off**. Figures below are from the runs named, made with the flow
+scripts of commit `3fa2208` (top-flow-16 was routed with the tile abstract's end-of-line reach,
+removed in `c2b7e90`, and its power grid's east-edge trim applied at global route); run records
+are in `runs/`, the closure of this pass in `runs/2026-12-25_closure.rst`. A clean-clone CI run
+of `.ci/run` passed on `f8cc42e`.
 
 - `llr_tile` (tile-clean-2) gives **SIGNOFF PASS** in a whole run of both modes at the port
   budgets derived for the 100 um die (`--record` run, in `runs/signoff.csv`).
