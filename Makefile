@@ -175,6 +175,7 @@ toggle-rates:
 
 # flat timing reads the parasitics that each level's sign-off run extracts
 own-checks:
+	python3 scripts/tile_early_derate.py --results $(TILE_RESULTS)
 	python3 scripts/flat_timing.py --threads $(THREADS)
 	python3 scripts/vt_share.py $(TILE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
 	python3 scripts/utilization.py $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/6_final.odb \

@@ -79,10 +79,42 @@ if {$level eq "flat"} {
     }
 }
 
+# Port budgets count from the mean clock arrival of the top's own registers: the SDC's helper leaves a hardened
+# tile's registers out, since the database knows the tile as a block. The flat netlist holds the tiles' registers
+# as its own, so they are left out here by their place in the hierarchy, and both levels take their port
+# reference by the same rule. The helper defines its procedures each time that it is sourced, so the filter is
+# put back after every source command.
+if {$level eq "flat"} {
+    set ::flat_tile_prefixes [lmap tile $tiles { string cat [get_full_name $tile] / }]
+    proc ::flat_filter_latencies {args} {
+        if {[info commands ::clock_arrival::latencies] eq ""} { return }
+        if {[info exists ::flat_filter_body] && [info body ::clock_arrival::latencies] eq $::flat_filter_body} { return }
+        if {[info commands ::clock_arrival::latencies_of_all] ne ""} { rename ::clock_arrival::latencies_of_all {} }
+        rename ::clock_arrival::latencies ::clock_arrival::latencies_of_all
+        proc ::clock_arrival::latencies {{skip {}}} {
+            set found {}
+            dict for {clock pins} [::clock_arrival::latencies_of_all $skip] {
+                dict for {pin corners} $pins {
+                    set name [sta::get_full_name $pin]
+                    set inside 0
+                    foreach prefix $::flat_tile_prefixes {
+                        if {[string first $prefix $name] == 0} { set inside 1; break }
+                    }
+                    if {!$inside} { dict set found $clock $pin $corners }
+                }
+            }
+            return $found
+        }
+        set ::flat_filter_body [info body ::clock_arrival::latencies]
+    }
+    trace add execution source leave ::flat_filter_latencies
+}
+
 # constraints of the mode, on the built clock tree
 set ::clock_tree_built 1
 cd $::env(FLAT_ROOT)
 source $::env(FLAT_SDC)
+if {$level eq "flat" && ![info exists ::flat_filter_body]} { fail "the port reference's register filter was not put in place" }
 set_propagated_clock [all_clocks]
 
 # unannotated drivers that have loads
@@ -135,9 +167,7 @@ report_checks -path_delay max -fields {slew cap input_pins} -digits 2 > $out/set
 report_checks -path_delay min -group_path_count 20 -format end > $out/hold_ends.rpt
 report_checks -path_delay min -fields {slew cap input_pins} -digits 2 > $out/hold.rpt
 
-# port reference of each clock
-# The SDC's at_mean_arrival leaves the tiles' registers out of the mean only where the database knows them as
-# block masters, so the flat run picks its reference among all registers, the tiles' among them.
+# port reference of each clock, among the top's own registers at both levels
 set stream [open $out/references.tsv w]
 foreach key [lsort [array names ::clock_arrival::chosen]] {
     set pin $::clock_arrival::chosen($key)

@@ -9,6 +9,10 @@ tile's real shapes:
 
 * every shape of a net that has a pin, its minimum-area patches included, clipped to the band,
   joins that pin's geometry (it is the same net's metal, so the top may touch it);
+* a pin net's shape that runs on into the interior keeps up to the layer's end-of-line width
+  past the band, under the interior's obstruction: cut at the band's edge, a piece shorter than
+  that width has line ends along its sides, which the top's detailed router checks against the
+  next track;
 * every other shape (other nets' wires and patches, special wires, cells) becomes an obstruction;
 * every via cut in the band becomes an obstruction on its cut layer.
 
@@ -119,12 +123,22 @@ def main():
     pin_shapes = {}   # pin name -> [(layer, rect)]
     obstructions = []  # [(layer, rect)]
 
+    # end-of-line width of each metal layer
+    eol_width = {}
+    for layer in db.getTech().getLayers():
+        if layer.getType() == "ROUTING":
+            widths = [rule.getEolWidth() for rule in layer.getTechLayerEolKeepOutRules()]
+            widths += [rule.getEolWidth() for rule in layer.getTechLayerSpacingEolRules()]
+            eol_width[layer.getName()] = max(widths, default=0)
+
     def add(layer_name, rect, pin):
-        for part in in_band(rect):
-            if pin is not None and not layer_name.startswith("V"):
-                pin_shapes.setdefault(pin, []).append((layer_name, part))
-            else:
-                obstructions.append((layer_name, part))
+        parts = in_band(rect)
+        if pin is None or layer_name.startswith("V"):
+            obstructions.extend((layer_name, part) for part in parts)
+        elif parts:
+            reach = eol_width.get(layer_name, 0)
+            inner = (interior[0] + reach, interior[1] + reach, interior[2] - reach, interior[3] - reach)
+            pin_shapes.setdefault(pin, []).extend((layer_name, part) for part in subtract(clip(rect, die), inner))
 
     path = odb.dbWirePath()
     shape = odb.dbWirePathShape()

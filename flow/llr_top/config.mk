@@ -112,13 +112,22 @@ export CLOCK_TRUNK_HOP = 60
 export CLOCK_TAP_DRIVER_CELL = BUFx12_ASAP7_75t_L
 export CLOCK_TAP_TRIM_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_TAP_SEARCH = 5
-# leaf branches within 15 ps of the mean at the slow corner (clock_match.tcl), against a port skew limit of 47 ps
-export CLOCK_MATCH_CELL = BUFx4_ASAP7_75t_L
+# a tile clock pin later than its target by more than this at either corner moves up its trunk
+export CLOCK_TAP_TOLERANCE = 15
+# port registers of each leaf branch within 15 ps of the mean at the slow corner (clock_match.tcl), against a port
+# skew limit of 47 ps; the buffer by sink count: BUFx4 up to 8, BUFx8 up to 24, BUFx12 above
+export CLOCK_MATCH_CELLS = 8 BUFx4_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L 100000 BUFx12_ASAP7_75t_L
 export CLOCK_MATCH_BAND = 15
+export CLOCK_MATCH_SKIP_PORTS = scan_en core_rst_n ring_rst_n
 export CLOCK_MATCH_ROUNDS = 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Sign-off's parasitics read top-flow-16's pool reset fanout about 75 ps slower than the flow's estimate after the
+# tree, and 49 pins over the 320 ps slew limit that the flow's repair had passed: the flow repairs with margins.
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # The stock metrics after each stage took over ten minutes at detailed placement, so the stages write no
 # reports; slack is read from the repair logs and from sign-off.

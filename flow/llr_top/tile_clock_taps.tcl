@@ -1,8 +1,12 @@
 # The local trees clock each tile's pin with the top's flip-flops beside it, but the tile's own tree adds its
-# insertion delay behind the pin. Each tile's clock pin therefore moves up its trunk to the last buffer whose output
-# is early enough, at both corners, for the tile's flip-flops to be clocked no later than the top's registers beside
-# it, with the tile's insertion delay from its Liberty view of each corner. The tile's tree and the trunk scale
-# differently between the corners, so the fast corner usually decides.
+# insertion delay behind the pin. The tile's port budgets were measured with ideal clocks, that is with the tile's
+# registers clocked at the mean of the top's registers, which is also where the top's port budgets count from: the
+# tile's inputs then have 46 ps and its outputs about 40 ps of the top's budgets to spare on either side at the slow
+# corner (egr_in_ 545 against 470 and a 29 ps crossing; egr_out_ and xbar_ 445 and 540 against 375 and 470). Each
+# tile's clock pin therefore moves up its trunk to the buffer whose output, with the tile's insertion delay from its
+# Liberty view of each corner added, lies nearest that mean at both corners (the least of the larger deviation).
+# In top-flow-16 the rule was "no later than the top's registers beside the tile at both corners": the fast corner
+# decided, and the tiles' registers came 13 to 37 ps early at the slow corner, which cost egr_in_valid its setup.
 proc liberty_insertion {path pin} {
   set file [open $path]
   set text [read $file]
@@ -43,30 +47,14 @@ foreach clock $::env(CLOCK_TRUNK_PORTS) {
     dict set insertion $corner [liberty_insertion $::env(TILE_VIEWS)/llr_tile_$corner.lib $clock]
   }
 
-  # latencies of the top's registers of this clock beside each tile
-  set sums {}
-  dict for {pin values} [dict get $latencies $clock] {
-    set y [lindex [[sta::sta_to_db_inst [$pin instance]] getLocation] 1]
-    set nearest ""
-    foreach tile $tiles {
-      set distance [expr {abs(([[$tile getBBox] yMin] + [[$tile getBBox] yMax]) / 2 - $y)}]
-      if {$nearest eq "" || $distance < $best} {
-        set nearest $tile
-        set best $distance
-      }
-    }
-    dict lappend sums $nearest $values
+  # the mean latency of the top's registers of this clock at each corner
+  set values [dict values [dict get $latencies $clock]]
+  set target {}
+  foreach corner $corners {
+    set mean [expr {[::tcl::mathop::+ {*}[lmap value $values {dict get $value $corner}]] / double([llength $values])}]
+    dict set target $corner [expr {$mean - [dict get $insertion $corner]}]
   }
-
-  # a tile with none of the clock's registers beside it takes the mean of them all
-  set all [concat {*}[dict values $sums]]
   foreach tile $tiles {
-    set values [expr {[dict exists $sums $tile] ? [dict get $sums $tile] : $all}]
-    set target {}
-    foreach corner $corners {
-      set mean [expr {[::tcl::mathop::+ {*}[lmap value $values {dict get $value $corner}]] / double([llength $values])}]
-      dict set target $corner [expr {$mean - [dict get $insertion $corner]}]
-    }
 
     # up from the pin to the trunk, then along the trunk to its root
     set clock_pin [$tile findITerm $clock]
@@ -88,21 +76,28 @@ foreach clock $::env(CLOCK_TRUNK_PORTS) {
 # A trunk buffer's output leaves out the wire to the tile's pin, up to 43 ps with a 130 ps edge, which the tile's view
 # (written for a sharp edge) does not see, so the tile's flip-flops came about 15 ps later in flat timing than the
 # view said. Each tile clock pin therefore gets a driver of CLOCK_TAP_DRIVER_CELL beside it, every net of the trunk
-# from the tile's leaf up CLOCK_TAP_SEARCH nets is tried at its input, and the latest one that leaves the pin itself
-# early enough at both corners is kept. A net further up the trunk is also further away, so the pin's arrival does
-# not always fall as the driver moves up.
+# from the tile's leaf up CLOCK_TAP_SEARCH nets is tried at its input, and the one nearest the target is kept. A net
+# further up the trunk is also further away, so the pin's arrival does not always fall as the driver moves up.
 proc pin_arrival {iterm clock corner} {
   set pin [lindex [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] 0]
   return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock $corner]
 }
 
-proc tap_late {tile clock target} {
-  foreach corner {slow fast} {
-    if {[pin_arrival [$tile findITerm $clock] $clock $corner] > [dict get $target $corner]} {
-      return 1
-    }
+# the larger deviation from the target over the corners, from arrivals or measured at the pin
+proc tap_cost {times target} {
+  set cost 0
+  dict for {corner time} $times {
+    set cost [expr {max($cost, abs($time - [dict get $target $corner]))}]
   }
-  return 0
+  return $cost
+}
+
+proc pin_times {tile clock} {
+  set times {}
+  foreach corner {slow fast} {
+    dict set times $corner [pin_arrival [$tile findITerm $clock] $clock $corner]
+  }
+  return $times
 }
 
 proc reconnect {driver net} {
@@ -150,38 +145,25 @@ for {set index 0} {$index < $::env(CLOCK_TAP_SEARCH)} {incr index} {
   }
 }
 
-# the latest net that is early enough at both corners, else the earliest at the fast corner
+# the net nearest the target at both corners
 foreach entry $drivers {
   lassign $entry tile clock target driver chain
   set best ""
-  set fallback ""
   foreach attempt [dict get $tried $driver] {
     lassign $attempt index times
-    set early 1
-    foreach corner $corners {
-      if {[dict get $times $corner] > [dict get $target $corner]} {
-        set early 0
-      }
-    }
-    if {$early && ($best eq "" || [dict get $times slow] > [dict get $best_times slow])} {
+    set cost [tap_cost $times $target]
+    if {$best eq "" || $cost < $best_cost} {
       set best $index
-      set best_times $times
+      set best_cost $cost
     }
-    if {$fallback eq "" || [dict get $times fast] < [dict get $fallback_times fast]} {
-      set fallback $index
-      set fallback_times $times
-    }
-  }
-  if {$best eq ""} {
-    utl::warn FLW 966 "[$tile getName] $clock: no trunk net leaves the pin early enough"
-    set best $fallback
   }
   reconnect $driver [lindex $chain $best]
   dict set chosen $driver $best
 }
 
-# Each driver's wire loads the trunk, so the choice shifts the others' arrivals: a pin that came out late moves one
-# net further up its trunk, a round at a time.
+# Each driver's wire loads the trunk, so the choice shifts the others' arrivals: a pin that came out late by more
+# than CLOCK_TAP_TOLERANCE at either corner moves one net further up its trunk, a round at a time.
+set tolerance [expr {$::env(CLOCK_TAP_TOLERANCE) * 1e-12}]
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -189,7 +171,13 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach entry $drivers {
     lassign $entry tile clock target driver chain
     set index [dict get $chosen $driver]
-    if {[tap_late $tile $clock $target] && $index + 1 < [llength $chain]} {
+    set late 0
+    dict for {corner time} [pin_times $tile $clock] {
+      if {$time > [dict get $target $corner] + $tolerance} {
+        set late 1
+      }
+    }
+    if {$late && $index + 1 < [llength $chain]} {
       dict set chosen $driver [incr index]
       reconnect $driver [lindex $chain $index]
       incr moved
@@ -203,9 +191,8 @@ for {set round 1} {$round <= 3} {incr round} {
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-# A trunk hop is 35 to 50 ps, so the tap alone can leave a tile that much early, which costs the tile's inputs
-# their setup. Buffers of CLOCK_TAP_TRIM_CELL then go in ahead of the driver, one a round, while the pin stays
-# early enough at both corners.
+# A trunk hop is 35 to 50 ps, so the tap alone can leave a tile that much early. Buffers of CLOCK_TAP_TRIM_CELL then
+# go in ahead of the driver, one a round, each kept only where it brings the pin nearer the target.
 
 set trim_master [[ord::get_db] findMaster $::env(CLOCK_TAP_TRIM_CELL)]
 set trim_count 0
@@ -214,6 +201,7 @@ for {set round 1} {$round <= 4 && [llength $open]} {incr round} {
   set tried {}
   foreach entry $open {
     lassign $entry tile clock target driver
+    set before [tap_cost [pin_times $tile $clock] $target]
     set input [[$driver findITerm A] getNet]
     set name "clock_tap_trim_$trim_count"
     incr trim_count
@@ -222,15 +210,15 @@ for {set round 1} {$round <= 4 && [llength $open]} {incr round} {
     [$driver findITerm A] disconnect
     [$driver findITerm A] connect [[$trim findITerm Y] getNet]
     $driver setDoNotTouch true
-    lappend tried [list $entry $trim $input]
+    lappend tried [list $entry $trim $input $before]
   }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set open {}
   foreach attempt $tried {
-    lassign $attempt entry trim input
+    lassign $attempt entry trim input before
     lassign $entry tile clock target driver
-    if {[tap_late $tile $clock $target]} {
+    if {[tap_cost [pin_times $tile $clock] $target] >= $before} {
       set net [[$trim findITerm Y] getNet]
       $driver setDoNotTouch false
       [$driver findITerm A] disconnect
@@ -247,16 +235,8 @@ for {set round 1} {$round <= 4 && [llength $open]} {incr round} {
 }
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-
 foreach entry $drivers {
   lassign $entry tile clock target driver
-  set clock_pin [$tile findITerm $clock]
-  set pin [lindex [get_pins [$tile getName]/$clock] 0]
-  set times {}
-  foreach corner $corners {
-    lappend times [format "%s %.0f ps (wanted %.0f)" $corner [expr {[pin_arrival $clock_pin $clock $corner] * 1e12}] \
-      [expr {[dict get $target $corner] * 1e12}]]
-  }
-  utl::info FLW 964 "[$tile getName] $clock from [[[$driver findITerm A] getNet] getName]: [join $times {, }], edge [format %.0f [expr {[get_property $pin slew_max_rise]}]] ps"
+  set times [pin_times $tile $clock]
+  utl::info FLW 968 "[$tile getName] $clock: pin at [format %.1f [expr {[dict get $times slow] * 1e12}]] ps slow and [format %.1f [expr {[dict get $times fast] * 1e12}]] ps fast, [format %+.1f [expr {([dict get $times slow] - [dict get $target slow]) * 1e12}]] and [format %+.1f [expr {([dict get $times fast] - [dict get $target fast]) * 1e12}]] ps from the target"
 }
-estimate_parasitics -placement
