@@ -114,6 +114,8 @@ export CLOCK_TAP_TRIM_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_TAP_SEARCH = 5
 # a tile clock pin later than its target by more than this at either corner moves up its trunk
 export CLOCK_TAP_TOLERANCE = 15
+# each tile's registers aim this share of the top registers' mean latency after that mean (tile_clock_taps.tcl)
+export CLOCK_TAP_LATE_PCT = 6.5
 # port registers of each leaf branch within 15 ps of the mean at the slow corner (clock_match.tcl), against a port
 # skew limit of 47 ps; the buffer by sink count: BUFx4 up to 8, BUFx8 up to 24, BUFx12 above
 export CLOCK_MATCH_CELLS = 8 BUFx4_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L 100000 BUFx12_ASAP7_75t_L

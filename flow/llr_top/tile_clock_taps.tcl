@@ -4,7 +4,11 @@
 # tile's inputs then have 46 ps and its outputs about 40 ps of the top's budgets to spare on either side at the slow
 # corner (egr_in_ 545 against 470 and a 29 ps crossing; egr_out_ and xbar_ 445 and 540 against 375 and 470). Each
 # tile's clock pin therefore moves up its trunk to the buffer whose output, with the tile's insertion delay from its
-# Liberty view of each corner added, lies nearest that mean at both corners (the least of the larger deviation).
+# Liberty view of each corner added, lies nearest that mean at both corners (the least of the larger deviation),
+# plus CLOCK_TAP_LATE_PCT of it. The budgets were measured with ideal clocks; with the tree built, a port path into a
+# tile runs from the budgets' reference register, timed late, to the tile's registers, timed early, and the two
+# clock paths share little of the trunk: at the tiles' mean, egr_in_valid missed setup by 41 to 56 ps at the flow's
+# estimate (top-flow-17's first tree), while on top-flow-16 the tiles' outputs had 106 ps or more at SS.
 # In top-flow-16 the rule was "no later than the top's registers beside the tile at both corners": the fast corner
 # decided, and the tiles' registers came 13 to 37 ps early at the slow corner, which cost egr_in_valid its setup.
 proc liberty_insertion {path pin} {
@@ -47,12 +51,12 @@ foreach clock $::env(CLOCK_TRUNK_PORTS) {
     dict set insertion $corner [liberty_insertion $::env(TILE_VIEWS)/llr_tile_$corner.lib $clock]
   }
 
-  # the mean latency of the top's registers of this clock at each corner
+  # the mean latency of the top's registers of this clock at each corner, and CLOCK_TAP_LATE_PCT of it after
   set values [dict values [dict get $latencies $clock]]
   set target {}
   foreach corner $corners {
     set mean [expr {[::tcl::mathop::+ {*}[lmap value $values {dict get $value $corner}]] / double([llength $values])}]
-    dict set target $corner [expr {$mean - [dict get $insertion $corner]}]
+    dict set target $corner [expr {$mean * (1 + $::env(CLOCK_TAP_LATE_PCT) / 100.0) - [dict get $insertion $corner]}]
   }
   foreach tile $tiles {
 

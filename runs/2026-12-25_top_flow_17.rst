@@ -1,0 +1,97 @@
+Top-flow-17: tile views, clock matching and tile clock taps at their causes
+========================================================================
+
+Top-flow-16's sign-off run (``2026-12-25_closure.rst``) left setup at -111 ps, hold at -15.8 ps,
+flat timing 22 ps worse than hierarchical timing on the tiles' outputs, and seven end-of-line
+markers at the abstract's band. This record reads each of those to its cause on top-flow-16's
+database and sign-off parasitics, and follows top-flow-17, built from synthesis with the fixes.
+Every figure names the database and the corner it was read on.
+
+End-of-line reach of the abstract
+---------------------------------
+
+Top-flow-16's database had been made from an abstract without the end-of-line reach: its copy of
+the tile master holds ``egr_in_data[54]``'s M6 pieces clipped at the band's edge (x = 53.27 um in
+the tile), while the abstract file beside it, and the one that OpenROAD reads from it, reach to
+53.22 um. The seven end-of-line keep-outs of top-flow-16 were therefore routed against the old
+abstract, and sign-off's macro check found the database's master and the given LEF apart (2,406
+pins). The reach had never been routed; the previous pass removed it on that misreading, and it
+is back in ``abstract.py``. Top-flow-17's database carries it (read at floorplan).
+
+The pool's reset fanout
+-----------------------
+
+The -111 ps path on top-flow-16 launches at ``u_pool_reset_pipe/stage[1]``, clocked at 703 ps
+behind ``clock_match_47``, and ends at a pool room register clocked at 597 ps behind
+``clock_match_33``: 105 ps of skew from the matching step, against a data path of 914 ps through
+four buffer levels (a ``BUFx2`` driving 16 loads took 206 ps on sign-off's parasitics). Matching
+had moved every early leaf branch, whatever its registers launch. ``clock_match.tcl`` now moves
+only the registers on port paths, which are what the port budgets and sign-off's port skew judge:
+4,249 of the top's registers on 569 leaf branches, found as the fan-out of the data inputs and the
+fan-in of the outputs (the scan enable and the asynchronous resets, whose search runs on through
+every register's reset arc, are left out). A branch's other registers stay on it. The flow also
+repairs with margins now (setup 20 ps, slew 20%, capacitance 10%).
+
+Hold on the tiles' outputs: one table for two paths
+---------------------------------------------------
+
+Flat timing read top-flow-16's hold 22 ps worse than hierarchical timing on the retiming registers
+fed by the tiles' outputs (SS, ``gen_retime[4]...stored[62]``: -12.65 against +9.32 ps). Timed on
+the tile alone, with sign-off's parasitics at SS, the output's shortest path is 304.6 ps and its
+longest 325.9 ps; the view's clock-to-output table holds 326.1 ps, the longest. The top's early
+derate of 0.95 then gave 309 ps, where flat timing read 287 ps. ``write_timing_model`` writes one
+table for each arc, and a Liberty ``ocv_derate`` group in the view changed nothing (OpenSTA reads
+it and does not apply it; tried on this path).
+
+The tiles' early data arcs are therefore derated in the top's SDCs by 0.857, the design's 0.95
+times the least ratio of shortest to longest path over the tile's outputs at any corner (0.902,
+``egr_out_data[120]`` at SS; 0.931 at TT and 0.934 at FF). ``views.tcl`` writes both paths of
+every output, and ``scripts/tile_early_derate.py`` fails where the SDCs' factor is weaker than
+that bound (it failed on a copy of the SDC with 0.90). With the derate, hierarchical hold on
+top-flow-16 reads 5 to 8 ps worse than flat timing on those endpoints, where it read 22 ps better.
+
+Setup into the tiles: derates and input edges
+---------------------------------------------
+
+``write_timing_model`` also leaves derates out of the tile's setup and hold constraints, and
+times them at the session's input edge, an ideal one. Flat timing read ``egr_in_valid``'s setup
+into tile 1 21.7 ps worse than hierarchical timing (SS, top-flow-16). ``views.tcl`` now times each
+input's setup and hold slack for each data edge with and without the tile's own derates and adds
+the difference to the view's constraints (``flow/common/view_derate.py``: 4,668 tables of 1,166
+pins at each corner; ``egr_in_valid`` rising +11.7 ps setup and +20.4 ps hold at SS), and times
+the inputs at a 20 ps edge, against the edges of 16 ps (median) and 22 ps (90th percentile) that
+top-flow-16 put on the tiles' data pins at SS (133 ps at the 99th). ``egr_in_valid``'s setup
+constraint at SS went from 108.6 to 128.0 ps; flat timing's path implies 130.3 ps.
+
+Port reference of flat timing
+-----------------------------
+
+Flat timing took the port budgets' reference among all registers, the tiles' among them, since
+the SDC helper leaves out a hardened block's registers only where the database knows it as a
+block: the references differed by 29 to 37 ps, and ``scan_out[6]``'s output setup with them.
+``flat_timing.tcl`` now filters the tiles' registers out by their place in the hierarchy (the
+helper's procedure is wrapped again after each ``source``), and both runs pick the same register
+(``gen_retime[3]...stored[15]`` at SS, ``gen_retime[7]...stored[3]`` at FF).
+
+On top-flow-16's database with all three changes (``build/flat_test2``), flat and hierarchical
+timing agree to 0.00 ps on the ten worst setup endpoints at SS and FF but one, ``egr_in_valid``
+into tile 1 at SS (-59.15 flat, -49.16 hierarchical, -9.99 ps; the 20 ps input edge came after
+this run). Hierarchical hold is 8.3 ps (SS) and 5.1 ps (FF) more pessimistic than flat.
+
+Tile clock taps
+---------------
+
+The taps aimed each tile's registers no later than the top's registers beside it at both
+corners. The fast corner decided, and on top-flow-16 at SS the tiles' registers came early enough
+that ``egr_in_valid`` missed setup by 13 to 37 ps into six tiles, while the tiles' outputs had 106
+to 310 ps of setup (tile 7's pool path aside). ``tile_clock_taps.tcl`` now aims each tile at the
+mean of the top's registers, the reference of both levels' budgets, and keeps the tap and trims
+nearest that target at both corners.
+
+The first tree of top-flow-17 with that target (tiles at -12 to +26 ps from it) missed
+``egr_in_valid`` by 41 to 56 ps at the flow's estimate, and hold repair stopped at the default
+buffer share (11,144 buffers, 7,095 endpoints). The port budgets were measured with ideal clocks;
+with the tree built, a port path into a tile runs from the reference register, timed late, to the
+tile's registers, timed early, and the two share little of the trunk. The target is now 6.5% of
+the mean latency after the mean (``CLOCK_TAP_LATE_PCT``), and hold repair may add buffers up to
+half of the top's instances.
