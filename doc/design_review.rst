@@ -284,3 +284,31 @@ the same way and add rows here.
      - The model takes the top's virus power measured on the widened die; the sweep takes it as
        a required figure and names its source.
      - the drop sweep's record on the widened die
+   * - 29
+     - Found in flat timing of top-flow-16. A tile's timing view holds one table for each
+       clock-to-output arc, the longest path, while hold at the top is timed on the shortest
+       (22 ps apart at SS on the retiming registers); the view's setup and hold constraints leave
+       the tile's derates out and are timed at an ideal input edge (``egr_in_valid``'s setup
+       22 ps better than flat timing).
+     - high
+     - The top's SDCs derate the tiles' early data arcs by 0.857, held against the tile's own
+       shortest and longest paths by ``scripts/tile_early_derate.py``; the views carry the
+       difference that the tile's derates make to each input's constraints, timed at a 20 ps
+       edge.
+     - flat against hierarchical timing in ``scripts/flat_timing.py`` and the top-flow-17 record
+   * - 30
+     - Found in the same comparison. Flat timing took the port budgets' reference among all
+       registers, the tiles' among them, 29 to 37 ps earlier than sign-off's.
+     - medium
+     - Flat timing takes the reference among the top's own registers, as sign-off does.
+     - the port references printed by ``scripts/flat_timing.py``
+   * - 31
+     - Found in top-flow-16's sign-off run. Matching the clock's leaf branches delayed a
+       register whose fanout was already the top's longest path (-111 ps), and the tile clock
+       taps, aimed no later than the registers beside each tile, left the tiles early at SS,
+       where ``egr_in_valid`` missed setup by up to 37 ps.
+     - high
+     - Matching moves only the registers on port paths. Each tile aims 6.5% of the top
+       registers' mean latency after that mean: the port budgets were measured with ideal
+       clocks, and a port path into a tile crosses the trunk's derates.
+     - the top-flow-17 record and its sign-off run

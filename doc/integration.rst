@@ -140,7 +140,13 @@ file is listed with its size and checksum in ``MANIFEST.txt``.
      - one file for each corner (SS, TT, FF), each written in a session of its own from an SDC
        without a driving cell, with ``max_transition`` (320 ps) on every input and
        ``max_capacitance`` on every output from the cell that drives it; the tile's views are
-       written for a 25 ps clock edge, which the top's tile clock drivers give
+       written for a 25 ps clock edge, which the top's tile clock drivers give. A view holds one
+       table for each clock-to-output arc, from the block's longest path; the tile's shortest
+       paths are 0.902 to 0.961 of it, so hold against a tile's outputs takes an early data
+       derate on the instance (the top's SDCs set 0.857). The tile's views used by the top's
+       flow carry the tile's own derates on their setup and hold constraints, timed for a
+       20 ps data edge; the Liberty files of ``make handoff`` are written by
+       ``write_timing_model`` alone and carry neither
    * - netlists
      - top, tile
      - Verilog, with scan stitched
