@@ -115,15 +115,16 @@ top-eco:
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_2_eco_names.odb
 
 # scripted ECO on the routed top: hold, slew and setup repair on sign-off's own parasitics of 6_2_eco_names.odb
-# (eco_timing.tcl), then the GDS again. Flat timing derates a tile's own clock and data paths, which its view can't
-# carry, and read hold into a tile about 9 ps worse than the view (func, FF); the hold margin covers that.
+# (eco_timing.tcl), then the GDS again. The tile's views now carry its derates and the top's SDCs the tiles' early
+# clock-to-output paths, so hierarchical hold reads 5 to 8 ps worse than flat timing, and the ECO repairs hold
+# to 0. With a margin of 15 ps it added 8,876 buffers to top-flow-17 and its incremental route ended congested.
 ECO_PARASITICS := build/signoff/top_eco_parasitics
 top-eco-timing:
 	cp $(TOP_RESULTS)/6_2_eco_names.odb $(TOP_RESULTS)/6_final.odb
 	$(SIGNOFF) signoff/llr_top.toml --only parasitics -D top_work=$(patsubst $(ROOT)/%,%,$(FLOW_WORK)) \
 	  --out $(ECO_PARASITICS)
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/llr_top/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
-	  ECO_SPEF_DIR=$(ROOT)/$(ECO_PARASITICS)/parasitics ECO_HOLD_MARGIN=15 ECO_MAX_SLEW=320
+	  ECO_SPEF_DIR=$(ROOT)/$(ECO_PARASITICS)/parasitics ECO_HOLD_MARGIN=0 ECO_MAX_SLEW=320 ECO_ALLOW_CONGESTION=1
 	$(TOP_FLOW) do-gds
 
 # The tile's port budgets that the top leaves, read on the top's database at the slow corner: placed, with the

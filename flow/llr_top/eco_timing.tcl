@@ -86,7 +86,13 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 991 "ECO: $new_cells new cells, $resized resized, [dict size $touched] nets routed again"
 
-global_route -end_incremental
+# Hold buffers that land where the routing is full leave the incremental route congested: with ECO_ALLOW_CONGESTION
+# set to 1 the detailed router is left to resolve it, and its markers are counted by sign-off's routing check.
+if {$::env(ECO_ALLOW_CONGESTION)} {
+  global_route -end_incremental -allow_congestion
+} else {
+  global_route -end_incremental
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_timing_drc.rpt -verbose 1 -droute_end_iter 20
 filler_placement $::env(FILL_CELLS)
 
