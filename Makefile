@@ -124,7 +124,8 @@ top-eco-timing:
 	$(SIGNOFF) signoff/llr_top.toml --only parasitics -D top_work=$(patsubst $(ROOT)/%,%,$(FLOW_WORK)) \
 	  --out $(ECO_PARASITICS)
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/llr_top/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
-	  ECO_SPEF_DIR=$(ROOT)/$(ECO_PARASITICS)/parasitics ECO_HOLD_MARGIN=0 ECO_MAX_SLEW=320 ECO_ALLOW_CONGESTION=1
+	  ECO_SPEF_DIR=$(ROOT)/$(ECO_PARASITICS)/parasitics ECO_HOLD_MARGIN=0 ECO_MAX_SLEW=320 ECO_ALLOW_CONGESTION=1 \
+	  ECO_TIED_TILE_PINS="pool_req_vc[3] tx_credit_vc[3]" ECO_TIED_BUFFER=BUFx4_ASAP7_75t_R
 	$(TOP_FLOW) do-gds
 
 # The tile's port budgets that the top leaves, read on the top's database at the slow corner: placed, with the

@@ -2,6 +2,9 @@
 # the nets of new or resized cells lose their wires and are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_2_eco_names.odb 6_final.sdc
+# The flow's stages bar the platform's delay cells themselves; without this the hold repair of top-flow-17's ECO put
+# 825 HB4xp67 cells (148 ps at SS) on egr_in_ port paths and broke their setup at SS by up to 26 ps.
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(LAYER_PARASITICS_FILE)
 
@@ -48,6 +51,34 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 global_route -start_incremental
+# Each tile ties the top bit of its credit and pool-request VC low inside, and the view has no arc for a tied output,
+# so the repair does not see the wire that the tie cell drives to the pool (2.5 ns of edge at SS on top-flow-17). A
+# buffer of ECO_TIED_BUFFER goes beside each such tile pin.
+set tied 0
+foreach cell [get_cells -filter "ref_name == llr_tile" *] {
+  set inst [sta::sta_to_db_inst $cell]
+  set tile_box [$inst getBBox]
+  foreach pin [get_pins -of_objects $cell] {
+    set pin_name [get_property $pin lib_pin_name]
+    if {$pin_name ni $::env(ECO_TIED_TILE_PINS)} {
+      continue
+    }
+    set box [[$inst findITerm $pin_name] getBBox]
+    if {[$box xMin] - [$tile_box xMin] < [$tile_box xMax] - [$box xMax]} {
+      set x [expr {([$box xMin] - 1000) / double([$block getDbUnitsPerMicron])}]
+    } else {
+      set x [expr {([$box xMax] + 1000) / double([$block getDbUnitsPerMicron])}]
+    }
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell $::env(ECO_TIED_BUFFER) -net [get_nets -of_objects $pin] -location [list $x $y] \
+      -buffer_name "tied_buffer_$tied"
+    incr tied
+  }
+}
+if {$tied != 8 * [llength $::env(ECO_TIED_TILE_PINS)]} {
+  utl::error FLW 993 "ECO: $tied tied tile outputs found, expected [llength $::env(ECO_TIED_TILE_PINS)] on each of 8 tiles"
+}
+utl::info FLW 994 "ECO: $tied buffers on the tiles' tied outputs"
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
