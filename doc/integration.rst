@@ -172,9 +172,10 @@ the two rails alternating as a checkerboard, with each bump landing on the block
 under a 20 um square. The block's M8 and M9 mesh spreads the current to the tiles. The drop is
 checked at the worst offset of the array against a tile, found in steps of at most 5 um over
 one period, so the array may sit at any offset to the block as long as its pitch and
-checkerboard are kept. At 1.2 times the power-virus load a tile cell drops at most 1.98% on VDD
-and 1.76% on VSS at the worst offset, and 1.40% and 1.26% at the array position of the sign-off
-run, against 3% (top-flow-16).
+checkerboard are kept. At 1.2 times the power-virus load a tile cell drops at most 2.03% on VDD
+and 1.79% on VSS at the worst offset, and 1.41% and 1.28% at the array position of the sign-off
+run, against 3% (top-flow-17, whose own cells draw 47.49 mW under the virus with their hold
+buffers).
 
 .. list-table:: Power at TT
    :header-rows: 1
@@ -185,16 +186,17 @@ run, against 3% (top-flow-16).
      - block
    * - power virus (``+test=virus``)
      - 25.07 mW
-     - 37.74 mW
-     - 238.3 mW
+     - 47.49 mW
+     - 248.05 mW
    * - sustained workload (``+test=workload``)
      - 18.19 mW
      - 22.69 mW (first-pass database)
      - about 168 mW
 
-The virus figures are sign-off's on top-flow-16; the workload's top figure comes from the
-toggle-rate run on the first full pass's routed top, which has not been repeated on
-top-flow-16.
+The virus figures are sign-off's on top-flow-17 (its 18,388 hold buffers raised the top's own
+virus power from 37.74 mW on top-flow-16); the workload's top figure comes from the toggle-rate
+run on the first full pass's routed top, which has not been repeated on top-flow-16 or
+top-flow-17.
 
 Not checked
 -----------

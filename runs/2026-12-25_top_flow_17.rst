@@ -95,3 +95,114 @@ with the tree built, a port path into a tile runs from the reference register, t
 tile's registers, timed early, and the two share little of the trunk. The target is now 6.5% of
 the mean latency after the mean (``CLOCK_TAP_LATE_PCT``), and hold repair may add buffers up to
 half of the top's instances.
+
+Top-flow-17 through routing
+---------------------------
+
+Built in ``build/flow_17`` from synthesis with the tile of ``build/flow`` (tile-clean-2 and the new
+views), 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - floorplan and placement
+     - the database's tile master carries the abstract's end-of-line reach
+   * - clock tree
+     - matching: 4,249 port registers on 569 leaf branches, 61 buffers in four rounds, none
+       early; tile clock pins within 0.7 to 6.7 ps of their targets (``core_clk``) and -1.5 to
+       +4.8 ps (``ring_clk``) at SS; setup repair ends at +2.2 ps at the flow's estimate (20 ps
+       margin), hold repair puts in 18,388 buffers on 9,455 endpoints and leaves -7.6 ps within
+       its 10 ps margin
+   * - global route
+     - no overflow; at its estimate setup -7.3 ps (``scan_out[6]``), hold -10.5 ps (a pool scan
+       hop), and edges up to 1.5 ns on the pool's inputs from the tiles' tied VC bits
+       (``pool_req_vc[3]`` and the like, driven inside each tile by a tie cell)
+   * - detailed route
+     - 8,871 violations after the first pass, none after the last: the seven end-of-line
+       markers of top-flow-16 are gone with the reach
+   * - names ECO
+     - nothing to do (0 port nets renamed, 0 supply pins unconnected)
+   * - timing ECO on sign-off's parasitics, 15 ps hold margin
+     - before: setup +12.0 ps, hold -21.6 ps (``egr_in_valid`` into tile 4), 9,542 endpoints
+       under the margin; 8,876 buffers, and the incremental global route ended congested
+       (GRT-0116), so nothing was kept
+   * - timing ECO, no hold margin
+     - 849 endpoints with hold misses, 44 hold buffers (825 new cells, 1,649 nets routed
+       again); hold left at -21.6 ps on ``egr_in_valid`` (TNS -108.8 ps), no setup miss
+
+Sign-off of top-flow-17
+-----------------------
+
+The whole run (``signoff run signoff/llr_top.toml -j 12 --record``, 57 minutes, nothing else
+heavy beside it) on the database after the ECO without a hold margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, structure, placement, design, equiv, crossings, grid, bench, parasitics,
+       corners, power, LVS, RTL, coverage, IR, gate simulation, mutants, DRC, exceptions,
+       constrained, SDC, levels, goals
+     - pass (24)
+   * - routing
+     - no router marker; failed only because its pending row held nothing (row removed)
+   * - macros
+     - the database's tile master and the given LEF agree; failed only because its pending
+       row held nothing (row removed)
+   * - slack
+     - setup -26.1 ps at SS on 36 endpoints (TNS -185.8 ps), ``egr_in_data[2845]`` into tile
+       4 through ``hold41941`` (``HB4xp67``, 148 ps at SS); hold -16.95 ps at FF on 8 endpoints,
+       ``egr_in_valid`` into the tiles; SS hold +19.3 ps, TT hold +9.1 ps, shift setup +4.5 ns
+   * - electrical
+     - 16 pins over 320 ps at SS, up to 2.5 ns, the pool's inputs from the tiles' tied
+       ``pool_req_vc[3]``
+   * - clocks
+     - port skew 33.3 ps at SS (passes); clock slew 99.1 ps at TT on 4 ``ring_clk`` pins
+       (``gen_tile[0].u_ring_reset_pipe/stage[1]``), cause not read
+   * - figures
+     - power 248.05 mW (tiles 200.56 mW, top's own 47.49 mW, 37.74 mW on top-flow-16 before the
+       hold buffers), IR 0.87%, 56,437 placed cells of the top, wire 635,146 um
+   * - verdict
+     - SIGNOFF FAIL, 24 checks passed
+
+The 825 ``HB4xp67`` cells came from the ECO's hold repair, whose session loads the database
+without the flow's dont-use list (the flow's own stages set it themselves); the ECO now sets it.
+The tied VC bits reach the pool over up to 500 um of wire from a tie cell inside each tile; the
+view has no arc for a tied output, so repair sees no edge there. The ECO now puts a ``BUFx4``
+beside each tied tile output. Neither change has been run on top-flow-17 yet.
+
+Flat against hierarchical timing, top-flow-17
+---------------------------------------------
+
+``scripts/flat_timing.py`` on the signed database and sign-off's parasitics (``build/flat_timing``):
+
+.. list-table:: Worst endpoints (ps)
+   :header-rows: 1
+
+   * - mode, corner, check
+     - flat
+     - hierarchical
+     - difference
+   * - func SS setup, ``egr_in_data[541]`` into tile 4
+     - -33.47
+     - -26.11
+     - -7.36 (the hold cells' slow edges at the tile's pin; the view is timed for 20 ps)
+   * - func SS hold, retiming scan hops
+     - +19.28
+     - +19.28
+     - 0.00
+   * - func FF hold, ``egr_in_valid``
+     - -15.56
+     - -16.95
+     - +1.39
+   * - shift SS setup and hold
+     - +4,523 and +19.28
+     - the same
+     - 0.00
+
+The port references of the two runs are the same register at every corner. The largest
+difference over the worst endpoints of every corner and mode is the -7.36 ps above; top-flow-16
+had differed by 22 ps on hold and 37 ps on port paths.

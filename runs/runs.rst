@@ -329,3 +329,14 @@ the last column.
      - 16,571 own
      - --
      - ``2026-12-25_closure.rst``
+   * - top-flow-17
+     - top
+     - routed, timing ECO on sign-off's parasitics (tile views with derates, port-register clock matching, tile clocks 6.5% after the mean)
+     - -26.1 (sign-off, SS)
+     - -185.8 (sign-off, SS)
+     - -16.95 (sign-off, FF; 18,388 hold buffers after the tree)
+     - 0 (global route)
+     - 0 router markers, no DRC marker
+     - 16,571 own
+     - 6,137.7 (top's placed cells)
+     - ``2026-12-25_top_flow_17.rst``

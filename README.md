@@ -18,40 +18,41 @@ pairs over it, and the spine on the right.
 
 ## Status
 
-The design is **not signed off**. Figures below are from the runs named, made with the flow
-scripts of commit `3fa2208` (top-flow-16 was routed with the tile abstract's end-of-line reach,
-removed in `c2b7e90`, and its power grid's east-edge trim applied at global route); run records
-are in `runs/`, the closure of this pass in `runs/2026-12-25_closure.rst`. A clean-clone CI run
-of `.ci/run` passed on `f8cc42e`.
+The design is **not signed off**. The top of record is now top-flow-17 (`runs/2026-12-25_top_flow_17.rst`),
+built from synthesis with the flow scripts of commit `e684d21` and taken through the timing ECO
+of commit `48a7887` (the ECO's later changes in `b78f710` have not been run); top-flow-16's
+figures stay in `runs/2026-12-25_closure.rst`. A clean-clone CI run of `.ci/run` passed on `dd72e68`.
 
 - `llr_tile` (tile-clean-2) gives **SIGNOFF PASS** in a whole run of both modes at the port
-  budgets derived for the 100 um die (`--record` run, in `runs/signoff.csv`).
-- `llr_top` (top-flow-16) is routed to GDS on the new outline: die 100.008 by 1,108.62 um, two
-  bump periods wide, with M7 pairs over the tile column, the new tile abstract and views, matched
-  clock branches and driven tile clock pins. Its whole sign-off run was made **before its timing
-  ECO**: the ECO was started beside the sign-off run and stopped when the two overran the
-  machine's memory, which also killed the run's routing-rules step (run alone, it finds only the
-  seven false end-of-line markers). It ended **SIGNOFF FAIL with
-  21 checks passed** (LVS, IR 0.87%, power 238.3 mW, bench, gate simulation, equivalence,
-  coverage, mutants 96.7% and 85% control among them); open: slack, electrical, clocks,
-  routing; failed: macros, and DRC, exceptions, levels and record only because their pending
-  rows had nothing left to hold (those rows are removed, and the run's figures are in
-  `runs/signoff.csv`). Port skew now passes (35.0 ps against 47.1 ps). Every miss stands in
-  `signoff/pending` with its figure.
-- Closed in this pass: the drop at every bump offset (1.98% VDD at the worst offset on the
-  routed top with its measured virus power, margin 1.02% against the model's 0.13% disagreement
-  with OpenROAD), the two M4 DRC markers (patches now in the tile abstract; the deck finds none),
-  the flat run's -204 ps setup miss (tile views with pin limits; flat and hierarchical now agree
-  to 0.00 ps on the worst setup paths), port skew (leaf clock branches matched to the mean),
-  exceptions and levels, the top's toggle-rate count and the ring register map.
-- Open: top setup -111.2 ps (pool reset fanout from a register that the clock matching delayed
-  by 55 ps) and hold -15.8 ps at FF (retiming scan hops), 49 slew pins, clock slew 106.6 ps at TT
-  on 21 of the pool's clock pins, seven false end-of-line
-  router markers at the tile abstract's band, the macro check (the abstract's pin shapes reached
-  past its band in this route; the reach is now removed), flat hold on the tiles' outputs
-  (-24 ps at FF flat against -15.8 ps hierarchical), and the items named in `signoff/pending`.
-  RTL freeze stands at `bcb7ec0`. `make handoff` builds every view from top-flow-16 and the two
-  sign-off runs (107 files, 555 MB in `build/handoff`), so they are views of an unsigned top.
+  budgets derived for the 100 um die (`--record` run, in `runs/signoff.csv`). Its timing views
+  are new: they carry the tile's own derates on their setup and hold constraints, timed for a
+  20 ps data edge, and write both the shortest and the longest path of every output.
+- `llr_top` (top-flow-17) is routed with no router marker (the seven end-of-line markers of
+  top-flow-16 are gone: that route had been made from an abstract without the end-of-line
+  reach) and taken through its timing ECO on sign-off's parasitics. Its whole sign-off run
+  (`--record`, figures in `runs/signoff.csv`) ended **SIGNOFF FAIL with 24 checks passed**: DRC,
+  LVS, routing (no marker), macros, IR 0.87%, power 248.05 mW, port skew 33.3 ps, exceptions,
+  levels, mutants and the rest; routing and macros failed only because their pending rows held
+  nothing (removed). Open: setup -26.1 ps at SS on 36 `egr_in_` endpoints behind 825 `HB4xp67`
+  hold cells that the ECO used because its session did not bar the platform's delay cells; hold
+  -16.95 ps at FF on `egr_in_valid` into the tiles (8 endpoints); 16 pins with edges up to
+  2.5 ns on the pool's inputs from the tiles' tied VC bits; clock slew 99.1 ps at TT on four
+  `ring_clk` pins. The ECO now bars the delay cells and buffers the tied outputs; that ECO has
+  not been signed off.
+- Closed in this pass at their causes: the -111 ps setup miss (clock matching now moves only the
+  registers on port paths, not the pool's reset pipe), the 22 ps by which hierarchical hold on
+  the tiles' outputs read better than flat timing (the top's SDCs derate the tiles' early
+  clock-to-output arcs by 0.857, held by `scripts/tile_early_derate.py`), the 22 ps by which
+  the views read `egr_in_valid`'s setup better than flat timing (derates and input edge in the
+  views), flat timing's port reference (now the top's own registers, as in sign-off), and the
+  end-of-line markers. Tile clock pins now aim 6.5% of the mean latency after the top's
+  registers, within 0.7 to 6.7 ps of that target.
+- Open: `egr_in_valid` into each tile has a setup window at SS and a hold window at FF that
+  the top cannot both meet: its port paths cross the clock trunk's derates from the budgets'
+  reference register to the tile, which the tile's budgets, measured with ideal clocks, leave
+  out. The tile's input budgets have to take that spread (its hold side as a negative input
+  delay) and the tile be closed again. The items named in `signoff/pending` stay open.
+  RTL freeze stands at `bcb7ec0`. `make handoff` was last built from top-flow-16.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -60,27 +61,27 @@ of `.ci/run` passed on `f8cc42e`.
 | egress bus port to port | exactly 2 cycles | 2, every word | bench assertion, all runs |
 | setup at SS, 0.63 V, 100 C, 5% OCV, tile | slack at least 0 | +2.8 ps at the new budgets | tile-clean-2, sign-off |
 | hold at SS and FF, tile | slack at least 0 | +9.3 ps (FF) | tile-clean-2, sign-off |
-| setup and hold, top | slack at least 0 | setup -111.2 ps at SS (41 endpoints), hold -15.8 ps at FF (329 endpoints), before the timing ECO | top-flow-16, sign-off |
+| setup and hold, top | slack at least 0 | setup -26.1 ps at SS (36 endpoints), hold -16.95 ps at FF (8 endpoints), after the timing ECO | top-flow-17, sign-off |
 | tile outline | 1 : 2.5, 52%; die area at most 7,356 um2 | 54.27 x 135.54 um, 7,355.8 um2 | tile-clean-2 |
 | tile cells | planned 21,000 | 21,352 synthesized (`VC_COUNT` 6) | tile-clean-2 |
 | top cells | planned 16,000 | 16,571 synthesized, own logic | top-flow-16 |
-| top die | west channel, tile column, spine | 100.008 x 1,108.62 um: west channel 8.64 um, channels between tiles 2.70 um, spine 37.10 um | top-flow-16 |
-| SLVT share, each level | at most 35% of cells | 0% at both levels (tile 25.3% LVT, top 17.2% LVT) | tile-clean-2, top-flow-16 |
-| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | top M2 to M7, no global-route overflow, 7 router markers left (false, at the tile abstract's band) | top-flow-16 |
+| top die | west channel, tile column, spine | 100.008 x 1,108.62 um: west channel 8.64 um, channels between tiles 2.70 um, spine 37.10 um | top-flow-17 |
+| SLVT share, each level | at most 35% of cells | 0% at both levels (tile 25.3% LVT, top 13.7% LVT) | tile-clean-2, top-flow-17 |
+| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | top M2 to M7, no global-route overflow, no router marker, no DRC marker | top-flow-17 |
 | scan shift through every chain | pattern out after the chain length | tile and top, 8 chains each pass (core chains 6,560 to 6,569 flip-flops, ring chain 1,412) | `make scan-shift` on top-flow-16 |
 | no unknown control output after reset | four-state simulation | passes | `make reset-sim` |
-| static IR drop, each level's share at the power-virus run's power | at most 1.25% per rail | tile 0.61% VDD, 0.59% VSS; top 0.87% | tile-clean-2 and top-flow-16, sign-off |
-| static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | 1.98% VDD (top 1.68%, tile 0.30%), 1.76% VSS; 1.40% and 1.26% at the eight real positions | `make drop-sweep` on top-flow-16, top at 37.74 mW |
+| static IR drop, each level's share at the power-virus run's power | at most 1.25% per rail | tile 0.61% VDD, 0.59% VSS; top 0.87% | tile-clean-2 and top-flow-17, sign-off |
+| static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | 2.03% VDD (top 1.73%, tile 0.30%), 1.79% VSS, margin 0.97% against the model's 0.19% disagreement with OpenROAD; 1.41% and 1.28% at the eight real positions | `make drop-sweep` on top-flow-17, top at 47.49 mW |
 | power-virus and workload toggle rates | recorded side by side | tile 0.368 and 0.226 toggles a net a cycle, 25.07 and 18.19 mW; top's own cells 0.508 and 0.310, 34.72 and 22.69 mW (top-flow-13) | `make toggle-rates` |
 | mutants | 26 of 30, 14 of 20 control | tile 28 and 18, top 29 and 17 | sign-off, bench with the ring map test |
-| port skew, top | at most 47.1 ps | 35.0 ps at SS | top-flow-16, sign-off |
+| port skew, top | at most 47.1 ps | 33.3 ps at SS | top-flow-17, sign-off |
 | coverage, lines and branches | 90% | tile 100% and 99.3%, top 100% and 98.9% | sign-off, CI |
-| flat timing across both levels | slack at least 0 | setup -111.22 ps (SS), hold -24.03 ps (FF) | `scripts/flat_timing.py` on top-flow-16 |
-| sign-off at both levels | SIGNOFF PASS | tile PASS; top SIGNOFF FAIL, 21 checks passed (see above) | tile-clean-2, top-flow-16 |
+| flat timing across both levels | slack at least 0 | setup -33.47 ps (SS), hold -15.56 ps (FF); hierarchical within 7.4 ps | `scripts/flat_timing.py` on top-flow-17 |
+| sign-off at both levels | SIGNOFF PASS | tile PASS; top SIGNOFF FAIL, 24 checks passed (see above) | tile-clean-2, top-flow-17 |
 
 The drop maps before and after the outline change are `runs/images/llr_tile_drop_before_after.png`
 (worst offset, 84 um die above and 100 um die below, VDD left and VSS right, 0 to 3% of 0.7 V),
-with the worst offset and the eight real positions of top-flow-16 beside it. The top's routed
+with the worst offset and the eight real positions of top-flow-17 beside it. The top's routed
 wires around the credit pool are `runs/images/llr_top_routed_pool.png` (y = 480 to 630 um).
 
 ## Layout of the repository
