@@ -12,7 +12,7 @@ pool shared across the ports, the register-ring controller and the reset synchro
 ![routed tile](runs/images/llr_tile_routed.png) ![whole top](runs/images/llr_top_routed_whole.png)
 
 The routed tile (54.3 by 135.5 um, west edge on the left: horizontal wires in blue, vertical in
-red, M6 power straps in green), and the whole routed top of top-flow-16 at the same scale as
+red, M6 power straps in green), and the whole routed top of top-flow-17 at the same scale as
 its height allows (100.0 by 1,108.6 um, tile 0 at the north): the tile column with the top's M7
 pairs over it, and the spine on the right.
 
@@ -82,7 +82,7 @@ figures stay in `runs/2026-12-25_closure.rst`. A clean-clone CI run of `.ci/run`
 The drop maps before and after the outline change are `runs/images/llr_tile_drop_before_after.png`
 (worst offset, 84 um die above and 100 um die below, VDD left and VSS right, 0 to 3% of 0.7 V),
 with the worst offset and the eight real positions of top-flow-17 beside it. The top's routed
-wires around the credit pool are `runs/images/llr_top_routed_pool.png` (y = 480 to 630 um).
+wires around the credit pool on top-flow-17 are `runs/images/llr_top_routed_pool.png` (y = 480 to 630 um).
 
 ## Layout of the repository
 
