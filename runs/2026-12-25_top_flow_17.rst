@@ -206,3 +206,8 @@ Flat against hierarchical timing, top-flow-17
 The port references of the two runs are the same register at every corner. The largest
 difference over the worst endpoints of every corner and mode is the -7.36 ps above; top-flow-16
 had differed by 22 ps on hold and 37 ps on port paths.
+
+The ECO with the delay cells barred and the tied outputs buffered was started on
+``6_2_eco_names.odb`` after the sign-off run. Its first attempt was killed by the kernel's memory
+limit in detailed routing (31 GB), with a CI run's two Verilator builds beside it; it was started
+again alone, and its result is not signed off in this record.
