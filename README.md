@@ -52,7 +52,9 @@ figures stay in `runs/2026-12-25_closure.rst`. A clean-clone CI run of `.ci/run`
   reference register to the tile, which the tile's budgets, measured with ideal clocks, leave
   out. The tile's input budgets have to take that spread (its hold side as a negative input
   delay) and the tile be closed again. The items named in `signoff/pending` stay open.
-  RTL freeze stands at `bcb7ec0`. `make handoff` was last built from top-flow-16.
+  `make signoff` from a clean checkout has not been run end to end, the toggle rates were not
+  taken again on top-flow-17, and `make handoff` was last built from top-flow-16. RTL freeze
+  stands at `bcb7ec0`.
 
 | target | specification | measured | run |
 |---|---|---|---|
