@@ -186,15 +186,15 @@ buffers).
      - block
    * - power virus (``+test=virus``)
      - 25.07 mW
-     - 47.49 mW
-     - 248.05 mW
+     - 47.68 mW
+     - 248.24 mW
    * - sustained workload (``+test=workload``)
      - 18.19 mW
      - 22.69 mW (first-pass database)
      - about 168 mW
 
-The virus figures are sign-off's on top-flow-17 (its 18,388 hold buffers raised the top's own
-virus power from 37.74 mW on top-flow-16); the workload's top figure comes from the toggle-rate
+The virus figures are sign-off's on top-flow-17 after its second ECO (its hold buffers raised
+the top's own virus power from 37.74 mW on top-flow-16); the workload's top figure comes from the toggle-rate
 run on the first full pass's routed top, which has not been repeated on top-flow-16 or
 top-flow-17.
 

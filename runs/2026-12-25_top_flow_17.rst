@@ -210,4 +210,48 @@ had differed by 22 ps on hold and 37 ps on port paths.
 The ECO with the delay cells barred and the tied outputs buffered was started on
 ``6_2_eco_names.odb`` after the sign-off run. Its first attempt was killed by the kernel's memory
 limit in detailed routing (31 GB), with a CI run's two Verilator builds beside it; it was started
-again alone, and its result is not signed off in this record.
+again alone.
+
+Second timing ECO of top-flow-17
+--------------------------------
+
+From ``6_2_eco_names.odb`` with the ECO of commit ``b78f710`` (flow's dont-use list set, a
+``BUFx4`` beside each of the 16 tied tile outputs, no hold margin): 849 endpoints with hold
+misses, 853 hold buffers of the allowed cells, 869 new cells, 1,737 nets routed again; the
+detailed route went from 1,443 violations after its first pass to none. Its whole sign-off run
+(``--record``, alone on the machine):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, structure, placement, design, equiv, crossings, grid, macros, bench,
+       parasitics, corners, power, LVS, RTL, coverage, IR, gate simulation, routing (no marker),
+       mutants, DRC, exceptions, constrained, SDC, levels, goals
+     - pass (26)
+   * - slack
+     - setup -12.5 ps at SS on 3 endpoints (TNS -27.4 ps), ``egr_in_valid`` into tile 3; hold
+       -8.4 ps at FF on 5 endpoints (TNS -24.5 ps), ``egr_in_valid`` into tiles 0, 2 and 4
+   * - electrical
+     - 10 pins over 320 ps at every corner, up to 1.89 ns at SS, on the pool's inputs from the
+       tied VC bits: the buffers beside the tile pins took 6 pins off and left these; why the
+       buffered nets still read that edge was not read
+   * - clocks
+     - port skew 33.2 ps at SS (passes); clock slew 99.1 ps at TT on the same 4 ``ring_clk`` pins
+   * - figures
+     - power 248.24 mW (top's own 47.68 mW), IR 0.87%, 56,481 placed cells of the top, wire
+       635,079 um
+   * - verdict
+     - SIGNOFF OPEN, 26 checks passed: every miss is on the pending list
+
+Flat timing on this database (``build/flat_timing``): setup -11.85 ps at SS against -12.55 ps
+hierarchical (``egr_in_valid`` into tile 3, +0.70 ps), hold -7.56 ps at FF against -8.43 ps
+(``egr_in_valid`` into tile 2, +0.87 ps); SS hold and shift agree to 0.00 ps. The largest
+difference over the worst endpoints is +13.31 ps at FF setup on ``egr_in_valid``, where the view
+holds one setup constraint for all of the pin's endpoints and flat timing reads each one. On
+those lists hierarchical timing reads no endpoint more than 1.93 ps better than flat timing
+(hold at FF on ``egr_in_valid`` into tile 5: -1.83 ps flat against +0.10 ps).
+
+What is left is the ``egr_in_valid`` window alone: 12.5 ps short of setup at SS and 8.4 ps short
+of hold at FF on the same pin, with nothing between the port and the tile but the port buffer.

@@ -340,3 +340,14 @@ the last column.
      - 16,571 own
      - 6,137.7 (top's placed cells)
      - ``2026-12-25_top_flow_17.rst``
+   * - top-flow-17, second ECO
+     - top
+     - routed, second timing ECO (delay cells barred, tied tile outputs buffered)
+     - -12.5 (sign-off, SS)
+     - -27.4 (sign-off, SS)
+     - -8.4 (sign-off, FF)
+     - 0 (global route)
+     - 0 router markers, no DRC marker
+     - 16,571 own
+     - --
+     - ``2026-12-25_top_flow_17.rst``

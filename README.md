@@ -18,10 +18,11 @@ pairs over it, and the spine on the right.
 
 ## Status
 
-The design is **not signed off**. The top of record is now top-flow-17 (`runs/2026-12-25_top_flow_17.rst`),
+The design is **not signed off**. The top of record is top-flow-17 (`runs/2026-12-25_top_flow_17.rst`),
 built from synthesis with the flow scripts of commit `e684d21` and taken through the timing ECO
-of commit `48a7887` (the ECO's later changes in `b78f710` have not been run); top-flow-16's
-figures stay in `runs/2026-12-25_closure.rst`. A clean-clone CI run of `.ci/run` passed on `dd72e68`.
+of commit `b78f710` (its second ECO); top-flow-16's figures stay in `runs/2026-12-25_closure.rst`.
+A clean-clone CI run of `.ci/run` passed on `dd72e68`; later commits change the top's ECO
+script, the Makefile's ECO settings, records and documents.
 
 - `llr_tile` (tile-clean-2) gives **SIGNOFF PASS** in a whole run of both modes at the port
   budgets derived for the 100 um die (`--record` run, in `runs/signoff.csv`). Its timing views
@@ -30,15 +31,13 @@ figures stay in `runs/2026-12-25_closure.rst`. A clean-clone CI run of `.ci/run`
 - `llr_top` (top-flow-17) is routed with no router marker (the seven end-of-line markers of
   top-flow-16 are gone: that route had been made from an abstract without the end-of-line
   reach) and taken through its timing ECO on sign-off's parasitics. Its whole sign-off run
-  (`--record`, figures in `runs/signoff.csv`) ended **SIGNOFF FAIL with 24 checks passed**: DRC,
-  LVS, routing (no marker), macros, IR 0.87%, power 248.05 mW, port skew 33.3 ps, exceptions,
-  levels, mutants and the rest; routing and macros failed only because their pending rows held
-  nothing (removed). Open: setup -26.1 ps at SS on 36 `egr_in_` endpoints behind 825 `HB4xp67`
-  hold cells that the ECO used because its session did not bar the platform's delay cells; hold
-  -16.95 ps at FF on `egr_in_valid` into the tiles (8 endpoints); 16 pins with edges up to
-  2.5 ns on the pool's inputs from the tiles' tied VC bits; clock slew 99.1 ps at TT on four
-  `ring_clk` pins. The ECO now bars the delay cells and buffers the tied outputs; that ECO has
-  not been signed off.
+  (`--record`, figures in `runs/signoff.csv`) ended **SIGNOFF OPEN with 26 checks passed**:
+  every miss is on the pending list. DRC, LVS, routing, macros, IR 0.87%, power 248.24 mW, port
+  skew 33.2 ps, exceptions, levels, mutants and the rest pass. Open: setup -12.5 ps at SS on 3
+  endpoints and hold -8.4 ps at FF on 5, all `egr_in_valid` into the tiles; 10 pins with edges
+  up to 1.89 ns on the pool's inputs from the tiles' tied VC bits; clock slew 99.1 ps at TT on
+  four `ring_clk` pins. The first ECO of top-flow-17 (setup -26.1 ps behind delay cells that
+  its session had not barred) is in the record.
 - Closed in this pass at their causes: the -111 ps setup miss (clock matching now moves only the
   registers on port paths, not the pool's reset pipe), the 22 ps by which hierarchical hold on
   the tiles' outputs read better than flat timing (the top's SDCs derate the tiles' early
@@ -63,7 +62,7 @@ figures stay in `runs/2026-12-25_closure.rst`. A clean-clone CI run of `.ci/run`
 | egress bus port to port | exactly 2 cycles | 2, every word | bench assertion, all runs |
 | setup at SS, 0.63 V, 100 C, 5% OCV, tile | slack at least 0 | +2.8 ps at the new budgets | tile-clean-2, sign-off |
 | hold at SS and FF, tile | slack at least 0 | +9.3 ps (FF) | tile-clean-2, sign-off |
-| setup and hold, top | slack at least 0 | setup -26.1 ps at SS (36 endpoints), hold -16.95 ps at FF (8 endpoints), after the timing ECO | top-flow-17, sign-off |
+| setup and hold, top | slack at least 0 | setup -12.5 ps at SS (3 endpoints), hold -8.4 ps at FF (5 endpoints), all `egr_in_valid` | top-flow-17, sign-off after the second ECO |
 | tile outline | 1 : 2.5, 52%; die area at most 7,356 um2 | 54.27 x 135.54 um, 7,355.8 um2 | tile-clean-2 |
 | tile cells | planned 21,000 | 21,352 synthesized (`VC_COUNT` 6) | tile-clean-2 |
 | top cells | planned 16,000 | 16,571 synthesized, own logic | top-flow-16 |
@@ -76,10 +75,10 @@ figures stay in `runs/2026-12-25_closure.rst`. A clean-clone CI run of `.ci/run`
 | static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | 2.03% VDD (top 1.73%, tile 0.30%), 1.79% VSS, margin 0.97% against the model's 0.19% disagreement with OpenROAD; 1.41% and 1.28% at the eight real positions | `make drop-sweep` on top-flow-17, top at 47.49 mW |
 | power-virus and workload toggle rates | recorded side by side | tile 0.368 and 0.226 toggles a net a cycle, 25.07 and 18.19 mW; top's own cells 0.508 and 0.310, 34.72 and 22.69 mW (top-flow-13) | `make toggle-rates` |
 | mutants | 26 of 30, 14 of 20 control | tile 28 and 18, top 29 and 17 | sign-off, bench with the ring map test |
-| port skew, top | at most 47.1 ps | 33.3 ps at SS | top-flow-17, sign-off |
+| port skew, top | at most 47.1 ps | 33.2 ps at SS | top-flow-17, sign-off |
 | coverage, lines and branches | 90% | tile 100% and 99.3%, top 100% and 98.9% | sign-off, CI |
-| flat timing across both levels | slack at least 0 | setup -33.47 ps (SS), hold -15.56 ps (FF); hierarchical within 7.4 ps | `scripts/flat_timing.py` on top-flow-17 |
-| sign-off at both levels | SIGNOFF PASS | tile PASS; top SIGNOFF FAIL, 24 checks passed (see above) | tile-clean-2, top-flow-17 |
+| flat timing across both levels | slack at least 0 | setup -11.85 ps (SS), hold -7.56 ps (FF), both `egr_in_valid`; hierarchical at most 1.93 ps better on any listed endpoint | `scripts/flat_timing.py` on top-flow-17 |
+| sign-off at both levels | SIGNOFF PASS | tile PASS; top SIGNOFF OPEN, 26 checks passed (see above) | tile-clean-2, top-flow-17 |
 
 The drop maps before and after the outline change are `runs/images/llr_tile_drop_before_after.png`
 (worst offset, 84 um die above and 100 um die below, VDD left and VSS right, 0 to 3% of 0.7 V),
