@@ -174,7 +174,7 @@ checked at the worst offset of the array against a tile, found in steps of at mo
 one period, so the array may sit at any offset to the block as long as its pitch and
 checkerboard are kept. At 1.2 times the power-virus load a tile cell drops at most 2.03% on VDD
 and 1.79% on VSS at the worst offset, and 1.41% and 1.28% at the array position of the sign-off
-run, against 3% (top-flow-17, whose own cells draw 47.49 mW under the virus with their hold
+run, against 3% (top-flow-17 after its second ECO, whose own cells draw 47.68 mW under the virus with their hold
 buffers).
 
 .. list-table:: Power at TT
