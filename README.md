@@ -69,7 +69,7 @@ script, the Makefile's ECO settings, records and documents.
 | top die | west channel, tile column, spine | 100.008 x 1,108.62 um: west channel 8.64 um, channels between tiles 2.70 um, spine 37.10 um | top-flow-17 |
 | SLVT share, each level | at most 35% of cells | 0% at both levels (tile 25.3% LVT, top 13.7% LVT) | tile-clean-2, top-flow-17 |
 | routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | top M2 to M7, no global-route overflow, no router marker, no DRC marker | top-flow-17 |
-| scan shift through every chain | pattern out after the chain length | tile and top, 8 chains each pass (core chains 6,560 to 6,569 flip-flops, ring chain 1,412) | `make scan-shift` on top-flow-17 after its first ECO |
+| scan shift through every chain | pattern out after the chain length | tile and top, 8 chains each pass (core chains 6,560 to 6,569 flip-flops, ring chain 1,412) | `make scan-shift` on top-flow-17 after its second ECO |
 | no unknown control output after reset | four-state simulation | passes | `make reset-sim` |
 | static IR drop, each level's share at the power-virus run's power | at most 1.25% per rail | tile 0.61% VDD, 0.59% VSS; top 0.87% | tile-clean-2 and top-flow-17, sign-off |
 | static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | 2.03% VDD (top 1.73%, tile 0.30%), 1.79% VSS, margin 0.97% against the model's 0.19% disagreement with OpenROAD; 1.41% and 1.28% at the eight real positions | `make drop-sweep` on top-flow-17 after its second ECO, top at 47.68 mW |
