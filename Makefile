@@ -17,7 +17,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/llr_top/config.mk
 SIGNOFF = signoff run
 
 .PHONY: all ci model model-python bench coverage mutants early floorplan-check \
-        port-budgets tile-synth tile-place tile tile-views tile-views-placed top-synth top-place top top-flow top-eco top-eco-timing handoff signoff \
+        port-budgets tile-synth tile-place tile tile-eco-timing tile-views tile-views-placed top-synth top-place top top-flow top-eco top-eco-timing handoff signoff \
         scan-shift reset-sim own-checks drop-sweep toggle-rates ring-map clean
 
 all: tile top
@@ -62,7 +62,27 @@ tile-place: tile-synth
 
 tile:
 	$(TILE_FLOW) finish
-	$(MAKE) --no-print-directory tile-views
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_2_routed.odb
+	$(MAKE) --no-print-directory tile-eco-timing tile-views
+
+# scripted ECO on the routed tile (flow/common/eco_timing.tcl): hold, slew and setup repair on sign-off's own
+# parasitics of 6_2_routed.odb, against the flow's SDC as it stands, then the GDS and the flow's extraction again,
+# which the views read. tile-clean-2 was routed before egr_in_valid's budget moved; this stage met the new one.
+# On tile-clean-2 the router stopped with DRT-1231 on a scan input that no change touched, so that pin's net is
+# routed again as well (ECO_REROUTE_PINS).
+TILE_ECO_PARASITICS := build/signoff/tile_eco_parasitics
+tile-eco-timing:
+	cp $(TILE_RESULTS)/6_2_routed.odb $(TILE_RESULTS)/6_final.odb
+	$(SIGNOFF) signoff/llr_tile.toml --only parasitics --out $(TILE_ECO_PARASITICS)
+	$(TILE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
+	  ECO_INPUT_ODB=6_2_routed.odb ECO_SDC=$(ROOT)/flow/llr_tile/flow.sdc ECO_SPEF_DIR=$(ROOT)/$(TILE_ECO_PARASITICS)/parasitics \
+	  ECO_HOLD_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_MAX_SLEW=320 ECO_ALLOW_CONGESTION=0 ECO_WRITE_SPEF=1 \
+	  ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_STEPS=4 ECO_HOLD_SETUP_GUARD=30 \
+	  ECO_REROUTE_PINS='data_pipe.output_register.slice[5].stored[40]*/SI' ECO_DROUTE_END_ITER=10 ECO_KEEP_PORT_NETS=1
+	# KLayout's DEF reader also reads every LEF beside the DEF, and the tile's own abstract would clash with the
+	# design; tile-views writes it again
+	rm -f $(TILE_RESULTS)/llr_tile.lef $(TILE_RESULTS)/llr_tile_stock.lef
+	$(TILE_FLOW) do-gds
 
 # The abstract keeps the tile's real shapes in a band of this depth along its edges (abstract.py); the pins lie
 # 0.25 um deep and the tile's cells start 1.08 um in.
@@ -123,9 +143,12 @@ top-eco-timing:
 	cp $(TOP_RESULTS)/6_2_eco_names.odb $(TOP_RESULTS)/6_final.odb
 	$(SIGNOFF) signoff/llr_top.toml --only parasitics -D top_work=$(patsubst $(ROOT)/%,%,$(FLOW_WORK)) \
 	  --out $(ECO_PARASITICS)
-	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/llr_top/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
-	  ECO_SPEF_DIR=$(ROOT)/$(ECO_PARASITICS)/parasitics ECO_HOLD_MARGIN=0 ECO_MAX_SLEW=320 ECO_ALLOW_CONGESTION=1 \
-	  ECO_TIED_TILE_PINS="pool_req_vc[3] tx_credit_vc[3]" ECO_TIED_BUFFER=BUFx4_ASAP7_75t_R
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
+	  ECO_INPUT_ODB=6_2_eco_names.odb ECO_SPEF_DIR=$(ROOT)/$(ECO_PARASITICS)/parasitics ECO_HOLD_MARGIN=0 \
+	  ECO_SETUP_MARGIN=0 ECO_MAX_SLEW=320 ECO_ALLOW_CONGESTION=1 \
+	  ECO_TIED_TILE_PINS="pool_req_vc[3] tx_credit_vc[3]" ECO_TIED_BUFFER=BUFx4_ASAP7_75t_R ECO_TIED_SPACING=100 \
+	  ECO_CLOCK_SLEW=65 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
+	  ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_STEPS=4 ECO_HOLD_SETUP_GUARD=30
 	$(TOP_FLOW) do-gds
 
 # The tile's port budgets that the top leaves, read on the top's database at the slow corner: placed, with the

@@ -32,6 +32,16 @@ set_input_delay {*}$core -min 0 [get_ports fec_*]
 # egress bus in from the spine (532.2 ps), out through the west port buffers (432.1 ps)
 set_input_delay {*}$core -max 545 [get_ports egr_in_*]
 set_input_delay {*}$core -min 0 [get_ports egr_in_*]
+# egr_in_valid enables the nine stage-1 clock gates, whose setup is checked at their clock pins, early in the tree,
+# and the stage-1 valid register. On the routed top (top-flow-17, after its ECO, sign-off parasitics) it missed setup
+# at SS by 12.5 ps with a 40 ps hold buffer on the top's side of the pin, and reached the tile 36 ps before the
+# tile's mean register arrival at FF (hold -8.4 ps against the tile's 27.7 ps): the port paths cross the top's clock
+# trunk, derated without reconvergence credit, where the budgets above were measured with ideal clocks. Its budget
+# takes that crossing: 545 + 12.5 + 40 ps, rounded up to 600, and 36 ps early, rounded to 40. The tile's ECO meets
+# the early side with buffers before the valid register, each worth about 9 ps of hold at FF and 23 ps of setup at
+# SS (at -50 ps, four of them left that register's setup at -0.5 ps).
+set_input_delay {*}$core -max 600 [get_ports egr_in_valid]
+set_input_delay {*}$core -min -40 [get_ports egr_in_valid]
 set_output_delay {*}$core -max 445 [get_ports egr_out_*]
 set_output_delay {*}$core -min 0 [get_ports egr_out_*]
 

@@ -78,6 +78,12 @@ name = "egr_in_*"
 modes = ["func"]
 input_ns = [0.0, 0.510]
 
+# egr_in_valid's window at the top (the functional SDC says how it was measured)
+[[timing.port]]
+name = "egr_in_valid"
+modes = ["func"]
+input_ns = [-0.040, 0.600]
+
 [[timing.port]]
 name = "egr_out_*"
 modes = ["func"]
