@@ -17,7 +17,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/llr_top/config.mk
 SIGNOFF = signoff run
 
 .PHONY: all ci model model-python bench coverage mutants early floorplan-check \
-        port-budgets tile-synth tile-place tile tile-eco-timing tile-views tile-views-placed top-synth top-place top top-flow top-eco top-eco-timing handoff signoff \
+        port-budgets tile-synth tile-place tile tile-eco-timing tile-views tile-views-placed top-synth top-place top top-flow top-eco top-eco-timing top-eco-timing-2 handoff signoff \
         scan-shift reset-sim own-checks drop-sweep toggle-rates ring-map clean
 
 all: tile top
@@ -147,6 +147,26 @@ top-eco-timing:
 	  ECO_INPUT_ODB=6_2_eco_names.odb ECO_SPEF_DIR=$(ROOT)/$(ECO_PARASITICS)/parasitics ECO_HOLD_MARGIN=0 \
 	  ECO_SETUP_MARGIN=0 ECO_MAX_SLEW=320 ECO_ALLOW_CONGESTION=1 \
 	  ECO_TIED_TILE_PINS="pool_req_vc[3] tx_credit_vc[3]" ECO_TIED_BUFFER=BUFx4_ASAP7_75t_R ECO_TIED_SPACING=100 \
+	  ECO_CLOCK_SLEW=65 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
+	  ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_STEPS=4 ECO_HOLD_SETUP_GUARD=30
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_3_eco_timing.odb
+	$(MAKE) --no-print-directory top-eco-timing-2
+
+# A second round on the first one's result, with the first one's own sign-off parasitics: the first round times its
+# new cells' nets without parasitics, and on top-flow-17 it left setup -7.7 ps at SS on a cb_ input into the pool
+# and hold -5.1 ps at FF behind the clock buffer that it had put on the controller's reset stages. The tied
+# outputs are buffered already. This round sources the flow's SDC again (ECO_SDC), so that the port budgets count
+# from the registers' mean arrival on the tree as it now stands, as sign-off's do: with the flow's copy of the SDC
+# from before routing, the ECO read that setup path at +4.9 ps.
+ECO_PARASITICS_2 := build/signoff/top_eco_parasitics_2
+top-eco-timing-2:
+	cp $(TOP_RESULTS)/6_3_eco_timing.odb $(TOP_RESULTS)/6_final.odb
+	$(SIGNOFF) signoff/llr_top.toml --only parasitics -D top_work=$(patsubst $(ROOT)/%,%,$(FLOW_WORK)) \
+	  --out $(ECO_PARASITICS_2)
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_2 \
+	  ECO_INPUT_ODB=6_3_eco_timing.odb ECO_SDC=$(ROOT)/flow/llr_top/flow.sdc \
+	  ECO_SPEF_DIR=$(ROOT)/$(ECO_PARASITICS_2)/parasitics ECO_HOLD_MARGIN=2 \
+	  ECO_SETUP_MARGIN=3 ECO_MAX_SLEW=320 ECO_ALLOW_CONGESTION=1 \
 	  ECO_CLOCK_SLEW=65 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
 	  ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_STEPS=4 ECO_HOLD_SETUP_GUARD=30
 	$(TOP_FLOW) do-gds

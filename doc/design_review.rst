@@ -312,3 +312,24 @@ the same way and add rows here.
        registers' mean latency after that mean: the port budgets were measured with ideal
        clocks, and a port path into a tile crosses the trunk's derates.
      - the top-flow-17 record and its sign-off run
+   * - 32
+     - Found in top-flow-17's sign-off run after its second ECO. ``egr_in_valid``'s setup window
+       at SS and hold window at FF could not both be met at the top (-12.5 and -8.4 ps): the
+       tile met its budget by 2.8 ps behind a ``BUFx2`` driving nine clock-gate enables, so its
+       view asked for 128 ps of setup, and the top's port paths cross the trunk's derates
+       without reconvergence credit.
+     - high
+     - The tile's budget for that pin is its crossing on the routed top, [-40, 600] ps; a scripted
+       ECO on the routed tile meets it without moving a port net (setup constraint at SS 128.0
+       to 58.8 ps, hold constraint at FF 71.6 to 54.6 ps), and the top's ECO runs again on the
+       new views.
+     - the tile's sign-off run at the new budget, the top's sign-off run and flat timing, in the
+       ``egr_in_valid`` window record
+   * - 33
+     - Found in the same run. Pins of the pool fed by a tile's tied VC bit read edges up to
+       1.89 ns, and four ``ring_clk`` pins 99 ps at TT against 60 ps.
+     - medium
+     - The tied nets get repeaters every 100 um (timing sees no edge on a tied net, so repair
+       leaves the wire); clock pins that the tree hung at the far end of a leaf get a local
+       clock buffer in the ECO.
+     - sign-off's electrical and clocks checks on the top after the ECO

@@ -1,18 +1,18 @@
 name,figure,value
 llr_tile,bench_port_gbps,544
-llr_tile,cell_area_um2,4343
+llr_tile,cell_area_um2,4343.51
 llr_tile,core_area_um2,6950.43
 llr_tile,die_area_um2,7355.76
 llr_tile,excepted_endpoints,2808
 llr_tile,exceptions,10
-llr_tile,hold_slack_ns,0.009312
+llr_tile,hold_slack_ns,0.006937
 llr_tile,max_delays_ns,10.9412
 llr_tile,period_ns,0.941176
-llr_tile,power_mw,25.07
-llr_tile,setup_slack_ns,0.00281
+llr_tile,power_mw,25.073
+llr_tile,setup_slack_ns,0.003836
 llr_tile,synth_cells,21352
 llr_tile,timed_endpoints,23660
-llr_tile,wire_length_um,155561
+llr_tile,wire_length_um,155590
 llr_top,bench_port_gbps,544
 llr_top,cell_area_um2,6117.27
 llr_top,core_area_um2,110817

@@ -97,7 +97,7 @@ proc eco_output_net {inst} {
   utl::error FLW 997 "ECO: [get_full_name $inst] drives no net"
 }
 proc eco_tied_chain {first spacing block} {
-  set dbu [double [$block getDbUnitsPerMicron]]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set buffer $first
   set count 0
   while {1} {
@@ -177,7 +177,7 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
     }
   }
   set clock_buffers 0
-  set dbu [double [$block getDbUnitsPerMicron]]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
   dict for {net pins} $far {
     set xs 0.0
     set ys 0.0

@@ -1,0 +1,93 @@
+egr_in_valid's window: the tile's budget, a tile ECO and the top's ECO again
+===========================================================================
+
+Top-flow-17 after its second ECO (``2026-12-25_top_flow_17.rst``) missed only on ``egr_in_valid``:
+setup -12.5 ps at SS into tile 3 and hold -8.4 ps at FF into tile 2, on the same pin, with the port
+buffer and, on tile 3, one hold buffer between the port and the tile. It also left 10 pins over the
+320 ps slew limit on the pool's inputs from the tiles' tied VC bits, and clock slew of 99.1 ps at TT
+on ``ring_clk`` pins. This record reads the three to their causes and follows the tile and the top
+through the ECO stages that fix them. Every figure names the database and corner it was read on.
+
+The tile's side of the window
+-----------------------------
+
+On tile-clean-2 with sign-off's parasitics, the pin's setup-critical path at SS ran from
+``egr_in_valid`` through its input buffer ``input589`` (``BUFx2_ASAP7_75t_R``), which drives the
+enables of the nine stage-1 clock gates and the stage-1 valid register (28.5 fF): 112.5 ps with a
+228 ps edge, after which the clock gates' setup took 92.8 ps, checked at their clock pins 120 ps into
+the tile's tree. It met the tile's 545 ps budget by 2.8 ps, so the tile's view asked the top for
+128.0 ps of setup (SS, rising). At FF the valid register's hold was 27.7 ps at the budget's 0 ps
+early edge.
+
+The top delivered the pin's data later than the budget at SS and earlier than it at FF. Its port
+paths run from the budgets' reference register, over the clock trunk with the late derate, to a tile
+clock pin reached over another branch with the early derate, and input delays with a reference pin
+get no reconvergence credit; the tile budgets were measured with ideal clocks
+(``2026-12-25_closure.rst``). Read on top-flow-17 after its second ECO: at SS, 545 ps plus the
+12.5 ps miss with a 40 ps hold buffer on tile 3's side; at FF, 36 ps before the tile's mean register
+arrival (tile 2: 387.4 ps at the pin against a mean of about 432 ps).
+
+The tile's budget for ``egr_in_valid`` alone is now [-40, 600] ps (``constraints/llr_tile_func.sdc``,
+``signoff/llr_tile.toml``): 545 + 12.5 + 40 rounded up, and 36 rounded up. The other ``egr_in_``
+pins keep [0, 545].
+
+Tile ECO stage
+--------------
+
+``make tile`` now keeps the routed database as ``6_2_routed.odb`` and runs ``tile-eco-timing``:
+sign-off's parasitics of that database (``signoff run --only parasitics``), then
+``flow/common/eco_timing.tcl`` (the top's ECO script, made common) against the flow's SDC as it
+stands, the GDS, and the views. On tile-clean-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - what it showed
+   * - 1: hold and setup repair only
+     - setup met by upsizing ``input589``; hold on the valid register left at -17.4 ps (RSZ-0066):
+       a hold buffer on the input buffer's net would slow the clock gates' enables too. Then
+       DRT-1231 in detailed routing on a scan input that no change touched
+       (``data_pipe.output_register.slice[5].stored[40]/SI``)
+   * - 2: buffers before each endpoint still short of hold, while its setup slack stays over a guard
+     - at -50 ps and a 60 ps guard, two buffers and -15.1 ps; at a 20 ps guard, four and +7.7 ps
+       hold with -0.5 ps setup on that register (each ``BUFx2`` is worth about 9 ps of hold at FF
+       and 23 ps of setup at SS). The budget's early edge became -40 ps and the guard 30 ps
+   * - 3: that pin's net routed again (``ECO_REROUTE_PINS``), three router passes
+     - the router counts about 480 markers over the whole tile on its first passes, which a full
+       ``drt::check_drc`` of tile-clean-2's routed database before any change also shows in part
+       (250, 170 of them end-of-line keep-outs; sign-off's routing and DRC checks passed that
+       database); after three passes 5 were left. The upsized input buffer also moved
+       ``egr_in_valid``'s own wires inside the abstract's edge band, so the tile's LEF no longer
+       matched the master in the top's database
+   * - 4: port nets and the cells on them kept (``ECO_KEEP_PORT_NETS``), up to ten router passes
+     - 2,452 port nets and 2,407 cells kept; setup repair split the gate enables' load with 2
+       buffers, 3 hold buffers went before the valid register (hold +4.0 ps, setup +36.3 ps there);
+       5 new cells, none resized, 8 nets routed again; router markers 495, 476, 476, 5, 2, 0. The
+       LEF abstract is the same file as tile-clean-2's
+
+The tile's views from that database (``make tile-views``, one corner a session): ``egr_in_valid``'s
+setup constraint at SS went from 128.0 to 58.8 ps (rising) and from 98.9 to 50.4 ps (falling); its
+hold constraint at FF from 71.6 to 54.6 ps and from 83.6 to 64.5 ps.
+
+The tile's whole sign-off run on it (``signoff run signoff/llr_tile.toml -j 4 --record``, beside the
+top's ECO) gives SIGNOFF PASS, 27 checks passed: setup +3.8 ps at SS (``pool_req_valid``), hold
++6.9 ps at FF, power 25.07 mW under the virus, drop 0.61%, DRC and LVS clean.
+
+Tied tile outputs and far clock pins
+------------------------------------
+
+The 10 pins over the slew limit sat on three nets, each from one tile's tied ``pool_req_vc[3]`` to
+the pool: ``pool_req_vc[31]`` from tile 0 ran 471 um from the ECO's ``BUFx4`` beside the tile pin
+to the pool's gates (81 fF of wire), ``pool_req_vc[3]`` from tile 7 and ``pool_req_vc[7]`` from
+tile 2 about 480 and 340 um. Timing sees no edge on a net that a tie cell drives, so repair leaves
+it, and the wire's own resistance gave the 1.89 ns. The ECO now puts repeaters of the same
+``BUFx4`` every 100 um from the tile pin towards the loads (``ECO_TIED_SPACING``): 17 on the eight
+pool-request nets, none on the credit bits, which reach the west port buffers within 100 um.
+
+The clock slew at TT sat on four ``ring_clk`` pins. The tree builder had hung tile 0's second ring
+reset stage (at y = 969.7 um) on a leaf whose buffer and other nine registers sit around
+y = 1,074 to 1,106 um, 104 um of leaf wire away (99.1 ps at TT), while the first stage beside it has
+a leaf of its own; the controller's reset stages 3 to 5 sat at the far end of another leaf (66 ps).
+The ECO now puts a ``BUFx12`` at the centroid of each leaf's pins whose edge is over 65 ps at SS
+(``ECO_CLOCK_SLEW``), here two buffers; hold repair follows.
