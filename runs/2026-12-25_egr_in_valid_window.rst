@@ -91,3 +91,35 @@ y = 1,074 to 1,106 um, 104 um of leaf wire away (99.1 ps at TT), while the first
 a leaf of its own; the controller's reset stages 3 to 5 sat at the far end of another leaf (66 ps).
 The ECO now puts a ``BUFx12`` at the centroid of each leaf's pins whose edge is over 65 ps at SS
 (``ECO_CLOCK_SLEW``), here two buffers; hold repair follows.
+
+The top's ECO again
+-------------------
+
+``make top-eco-timing`` on top-flow-17's routed database (``6_2_eco_names.odb``, the same start as
+its second ECO), with the tile's new views and sign-off's parasitics of that database, 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - result
+   * - 1: tied outputs, far clock pins, hold and setup repair
+     - at the start setup +12.0 ps, hold -20.5 ps on 952 endpoints (the flow's SDC copy from
+       before routing); 16 buffers beside the tied tile pins and 17 repeaters, 2 clock buffers
+       (``gen_tile[0].u_ring_reset_pipe/stage[1]`` alone at 102.0 ps, the controller's reset
+       stages 3 to 5 at 68.5 to 68.7 ps, SS), 958 hold buffers, no setup miss; 993 new cells,
+       1,968 nets routed again, router markers 0 after 21 minutes of detailed routing
+   * - its sign-off (run stopped after the timing checks)
+     - ``egr_in_valid`` meets setup and hold at every corner; electrical passes (no pin over
+       320 ps); clock pins at most 56.4 ps at TT (read with the run's parasitics). Setup
+       -7.7 ps at SS on ``cb_vc[26]`` into ``u_credit_pool.return_hit[30]`` (7 hold buffers on
+       the path), hold -5.1 ps at FF from the controller's reset stage 2 to stage 3, which the
+       round's clock buffer now clocks later; the ECO had timed that buffer's net without
+       parasitics
+   * - 2: on round 1's result and its own sign-off parasitics, the flow's SDC sourced again,
+       margins 2 ps hold and 3 ps setup
+     - with the SDC copy from before routing, the ECO read the ``cb_vc[26]`` path at +4.9 ps:
+       the port budgets count from the mean register arrival, which round 1's buffers moved.
+       With the SDC sourced on the current tree: setup -9.2 ps, hold -5.1 ps at the start;
+       5 hold buffers (hold +2.1 ps) and 2 Vt swaps (setup +6.7 ps); 5 new cells, 2 resized,
+       22 nets routed again
