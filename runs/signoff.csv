@@ -14,16 +14,16 @@ llr_tile,synth_cells,21352
 llr_tile,timed_endpoints,23660
 llr_tile,wire_length_um,155590
 llr_top,bench_port_gbps,544
-llr_top,cell_area_um2,6117.27
+llr_top,cell_area_um2,6127.49
 llr_top,core_area_um2,110817
 llr_top,die_area_um2,110871
 llr_top,excepted_endpoints,132
 llr_top,exceptions,19
-llr_top,hold_slack_ns,-0.008431
+llr_top,hold_slack_ns,0.002104
 llr_top,max_delays_ns,14.9412
 llr_top,period_ns,0.941176
-llr_top,power_mw,248.242
-llr_top,setup_slack_ns,-0.012548
+llr_top,power_mw,248.367
+llr_top,setup_slack_ns,0.007781
 llr_top,synth_cells,16571
 llr_top,timed_endpoints,58580
-llr_top,wire_length_um,635079
+llr_top,wire_length_um,635143

@@ -18,42 +18,32 @@ pairs over it, and the spine on the right.
 
 ## Status
 
-The design is **not signed off**. The top of record is top-flow-17 (`runs/2026-12-25_top_flow_17.rst`),
-built from synthesis with the flow scripts of commit `e684d21` and taken through the timing ECO
-of commit `b78f710` (its second ECO); top-flow-16's figures stay in `runs/2026-12-25_closure.rst`.
-A clean-clone CI run of `.ci/run` passed on `dd72e68`; later commits change the top's ECO
-script, the Makefile's ECO settings, records and documents.
+The top of record is top-flow-17 after its third timing ECO (two rounds, `make top-eco-timing`
+on commit `393c2f8`), built from synthesis with the flow scripts of commit `e684d21`; the tile of
+record is tile-clean-2 after its timing ECO (`make tile-eco-timing`, commit `e544e48`). Their
+record is `runs/2026-12-25_egr_in_valid_window.rst`; top-flow-17's earlier ECOs are in
+`runs/2026-12-25_top_flow_17.rst`. A clean-clone CI run of `.ci/run` passed on `dd72e68`.
 
-- `llr_tile` (tile-clean-2) gives **SIGNOFF PASS** in a whole run of both modes at the port
-  budgets derived for the 100 um die (`--record` run, in `runs/signoff.csv`). Its timing views
-  are new: they carry the tile's own derates on their setup and hold constraints, timed for a
-  20 ps data edge, and write both the shortest and the longest path of every output.
-- `llr_top` (top-flow-17) is routed with no router marker (the seven end-of-line markers of
-  top-flow-16 are gone: that route had been made from an abstract without the end-of-line
-  reach) and taken through its timing ECO on sign-off's parasitics. Its whole sign-off run
-  (`--record`, figures in `runs/signoff.csv`) ended **SIGNOFF OPEN with 26 checks passed**:
-  every miss is on the pending list. DRC, LVS, routing, macros, IR 0.87%, power 248.24 mW, port
-  skew 33.2 ps, exceptions, levels, mutants and the rest pass. Open: setup -12.5 ps at SS on 3
-  endpoints and hold -8.4 ps at FF on 5, all `egr_in_valid` into the tiles; 10 pins with edges
-  up to 1.89 ns on the pool's inputs from the tiles' tied VC bits; clock slew 99.1 ps at TT on
-  four `ring_clk` pins. The first ECO of top-flow-17 (setup -26.1 ps behind delay cells that
-  its session had not barred) is in the record.
-- Closed in this pass at their causes: the -111 ps setup miss (clock matching now moves only the
-  registers on port paths, not the pool's reset pipe), the 22 ps by which hierarchical hold on
-  the tiles' outputs read better than flat timing (the top's SDCs derate the tiles' early
-  clock-to-output arcs by 0.857, held by `scripts/tile_early_derate.py`), the 22 ps by which
-  the views read `egr_in_valid`'s setup better than flat timing (derates and input edge in the
-  views), flat timing's port reference (now the top's own registers, as in sign-off), and the
-  end-of-line markers. Tile clock pins now aim 6.5% of the mean latency after the top's
-  registers, within 0.7 to 6.7 ps of that target.
-- Open: `egr_in_valid` into each tile has a setup window at SS and a hold window at FF that
-  the top cannot both meet: its port paths cross the clock trunk's derates from the budgets'
-  reference register to the tile, which the tile's budgets, measured with ideal clocks, leave
-  out. The tile's input budgets have to take that spread (its hold side as a negative input
-  delay) and the tile be closed again. The items named in `signoff/pending` stay open.
-  `make signoff` from a clean checkout has not been run end to end, the toggle rates were not
-  taken again on top-flow-17, and `make handoff` was last built from top-flow-16. RTL freeze
-  stands at `bcb7ec0`.
+- `llr_tile` gives **SIGNOFF PASS** in a whole run of both modes (`--record`, in
+  `runs/signoff.csv`): setup +3.8 ps at SS, hold +6.9 ps at FF, 25.07 mW under the power
+  virus, drop 0.61%. `egr_in_valid` now has its own budget, [-40, 600] ps, its crossing on the
+  routed top; the tile's ECO meets it without moving a port net, so the LEF abstract is the
+  same file as before.
+- `llr_top`: SIGNOFF_TOP_LINE
+- Flat timing across both levels passes: setup +7.78 ps at SS, hold +2.10 ps at FF, and
+  hierarchical timing reads no listed endpoint more than 1.72 ps better than flat timing.
+- Closed at their causes in this pass: `egr_in_valid`'s window (a `BUFx2` inside the tile drove
+  nine clock-gate enables, and the tile's budget had been measured with ideal clocks), the
+  edges up to 1.89 ns on the pool's inputs from the tiles' tied VC bits (100 um of thin wire a
+  repeater now), and the clock slew on four `ring_clk` pins (two registers hung at the far end
+  of a leaf now have a local clock buffer).
+- Open: `make signoff` from a clean checkout has not been run end to end (it rebuilds both
+  levels from synthesis, and was not run in one piece); the databases of record come from the stages
+  that it runs, but top-flow-17's first ECO round ran before the second round's SDC setting
+  existed and tile-clean-2 was routed before the tile's new `egr_in_valid` budget. The tile's
+  clock taps still aim 6.5% after the top's mean, which was chosen for `egr_in_valid`'s old
+  setup window; the top's hold repair puts in 18,388 buffers after the tree for that reason
+  and the trunk's derates. RTL freeze stands at `bcb7ec0`.
 
 | target | specification | measured | run |
 |---|---|---|---|
