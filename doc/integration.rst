@@ -59,9 +59,9 @@ Clocks and resets
      - active low, asynchronous, held low for at least 80 ns
 
 The two resets may be asserted alone or together, in any order, and the block synchronizes
-both. The mean clock arrival at the block's registers, from the clock pins, is 632 ps for
-``core_clk`` and 574 ps for ``ring_clk`` at SS, 495 and 453 ps at TT, and 415 and 383 ps at FF
-(top-flow-16, sign-off).
+both. The mean clock arrival at the block's registers, from the clock pins, is 611 ps for
+``core_clk`` and 553 ps for ``ring_clk`` at SS, 477 and 436 ps at TT, and 399 and 369 ps at FF
+(top-flow-17 after its third ECO, sign-off).
 
 A core reset is a link reset. After it the tile expects sequence number 0 and reports an
 acknowledgment of 4095, so the link partner must restart its sequence as well. Words that arrive
@@ -174,7 +174,7 @@ checked at the worst offset of the array against a tile, found in steps of at mo
 one period, so the array may sit at any offset to the block as long as its pitch and
 checkerboard are kept. At 1.2 times the power-virus load a tile cell drops at most 2.03% on VDD
 and 1.79% on VSS at the worst offset, and 1.41% and 1.28% at the array position of the sign-off
-run, against 3% (top-flow-17 after its second ECO, whose own cells draw 47.68 mW under the virus with their hold
+run, against 3% (top-flow-17 after its third ECO, whose own cells draw 47.78 mW under the virus with their hold
 buffers).
 
 .. list-table:: Power at TT
@@ -186,14 +186,14 @@ buffers).
      - block
    * - power virus (``+test=virus``)
      - 25.07 mW
-     - 47.68 mW
-     - 248.24 mW
+     - 47.78 mW
+     - 248.37 mW
    * - sustained workload (``+test=workload``)
      - 18.19 mW
      - 22.69 mW (first-pass database)
      - about 168 mW
 
-The virus figures are sign-off's on top-flow-17 after its second ECO (its hold buffers raised
+The virus figures are sign-off's on top-flow-17 after its third ECO (its hold buffers raised
 the top's own virus power from 37.74 mW on top-flow-16); the workload's top figure comes from the toggle-rate
 run on the first full pass's routed top, which has not been repeated on top-flow-16 or
 top-flow-17.
@@ -201,6 +201,9 @@ top-flow-17.
 Not checked
 -----------
 
-The ring's access latency, glitch power, and the top's timing after its timing ECO have not been
-measured. The block is not signed off: the open items are listed with their figures in the
-project's pending list and README.
+The ring's access latency and glitch power have not been measured. Both levels give SIGNOFF
+PASS on the databases of record (tile-clean-2 after its ECO, top-flow-17 after its third ECO)
+with nothing on the pending list, and flat timing across both levels passes; ``make signoff``
+from a clean checkout, which rebuilds both levels from synthesis, has not been run in one piece,
+so these views come from the stages that it runs, run one after another (the README names
+them).

@@ -123,3 +123,67 @@ its second ECO), with the tile's new views and sign-off's parasitics of that dat
        With the SDC sourced on the current tree: setup -9.2 ps, hold -5.1 ps at the start;
        5 hold buffers (hold +2.1 ps) and 2 Vt swaps (setup +6.7 ps); 5 new cells, 2 resized,
        22 nets routed again
+   * - after round 2
+     - router markers 140 after the first pass, then 19, 8, 0; GDS merged with the tile's new GDS
+
+Round 1 of this database ran before ``ECO_SDC`` was set for the top; ``make top-eco-timing`` runs
+it so still, and round 2 sources the SDC (``Makefile``). The stages that ran are those that
+``make top-eco-timing`` runs now.
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/llr_top.toml -j 12 --record``, 53 minutes, flat timing and
+the scan shift beside it) on the database after round 2, with the tile of this record and an empty
+pending list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - verdict
+     - **SIGNOFF PASS**, 29 checks passed; not applicable: frozen, antenna, rebuilt, faults,
+       record
+   * - slack
+     - setup +7.8 ps at SS (``u_credit_pool.return_hit[34]``), +155.9 ps at TT, +199.8 ps at FF;
+       hold +19.3 ps at SS, +11.9 ps at TT, +2.1 ps at FF; shift setup +4.52 ns
+   * - electrical
+     - no pin over the 320 ps slew limit
+   * - clocks
+     - clock-pin slew at most 56.4 ps at TT (``u_ring_ctrl.inner_out_valid``, against 60 ps);
+       port skew 33.0 ps at SS against 47.1 ps (4,249 port registers), ``ring_clk`` 25.1 ps
+   * - figures
+     - power 248.37 mW under the virus (the top's own cells 47.78 mW), drop 0.87%, 56,610
+       placed cells of the top, wire 635,143 um, 58,580 timed endpoints, no router marker
+
+The tile's whole run (above) is on the same tile database and views.
+
+The project's own checks on these databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing (``scripts/flat_timing.py``, both levels' sign-off parasitics)
+     - pass: setup +7.78 ps at SS and hold +2.10 ps at FF, equal to hierarchical timing on the
+       worst endpoints at every corner and mode; over the listed endpoints hierarchical timing
+       reads no endpoint more than 1.72 ps better than flat timing (``egr_in_valid`` into tile
+       4's first clock gate, setup at FF, 238 ps of slack), and the largest difference the
+       other way is 5.59 ps (setup at FF on the same pin into another of its clock gates)
+   * - scan shift (``make scan-shift``)
+     - pass at both levels, 8 chains each (core chains 6,561 to 6,569 flip-flops, ring chain
+       1,412)
+   * - four-state reset (``make reset-sim``)
+     - pass: 1,001 core and 236 ring cycles checked
+   * - tile early derate, Vt share, utilization
+     - pass: 0.857 against 0.95 x 0.9021; 0% SLVT (tile 25.3% LVT, top 13.7% LVT); tile 63.1%,
+       top 12.8% of the core less the tiles
+   * - drop sweep (``make drop-sweep``, top's own cells at 47.78 mW from this run, x 1.2)
+     - pass: worst offset 2.030% VDD (top 1.729%, tile 0.301%, tile 0) and 1.791% VSS (tile 7),
+       margin 0.970% against the model's 0.186% disagreement with OpenROAD's analysis; at the
+       eight real positions at most 1.414% VDD and 1.276% VSS
+
+CI (``.ci/run`` in an empty environment on a clean clone of ``6c23d2b``) passed in about 40
+minutes beside the sign-off run.

@@ -351,3 +351,25 @@ the last column.
      - 16,571 own
      - --
      - ``2026-12-25_top_flow_17.rst``
+   * - tile-clean-2, ECO
+     - tile
+     - routed, timing ECO on sign-off's parasitics (``egr_in_valid`` at [-40, 600] ps), whole sign-off run, SIGNOFF PASS
+     - +3.8 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - --
+     - 0 router markers, no DRC marker
+     - 21,352
+     - 4,343 (placed and routed)
+     - ``2026-12-25_egr_in_valid_window.rst``
+   * - top-flow-17, third ECO
+     - top
+     - routed, timing ECO in two rounds on the ECO tile's views (tied-net repeaters, far clock pins), whole sign-off run, SIGNOFF PASS
+     - +7.8 (sign-off, SS)
+     - 0
+     - +2.1 (sign-off, FF)
+     - 0 (global route)
+     - 0 router markers, no DRC marker
+     - 16,571 own
+     - 6,127.5 (top's placed cells)
+     - ``2026-12-25_egr_in_valid_window.rst``
