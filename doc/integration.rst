@@ -186,17 +186,19 @@ buffers).
      - block
    * - power virus (``+test=virus``)
      - 25.07 mW
-     - 47.78 mW
+     - 47.78 mW (47.91 mW in the toggle-rate run)
      - 248.37 mW
    * - sustained workload (``+test=workload``)
      - 18.19 mW
-     - 22.69 mW (first-pass database)
-     - about 168 mW
+     - 31.62 mW
+     - 177.1 mW (eight tiles and the top's own cells)
 
 The virus figures are sign-off's on top-flow-17 after its third ECO (its hold buffers raised
-the top's own virus power from 37.74 mW on top-flow-16); the workload's top figure comes from the toggle-rate
-run on the first full pass's routed top, which has not been repeated on top-flow-16 or
-top-flow-17.
+the top's own virus power from 37.74 mW on top-flow-16). The workload figures, and the virus
+figure in brackets, come from ``make toggle-rates`` on the same routed databases, each level's own
+cells with their clock trees at TT with sign-off's TT parasitics: toggles a net a cycle, counted
+over every net of the routed netlist that the bench traced, reset included, are 0.368 (virus)
+and 0.226 (workload) in the tile and 0.544 and 0.353 in the top's own logic.
 
 Not checked
 -----------

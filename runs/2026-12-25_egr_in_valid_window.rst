@@ -187,3 +187,26 @@ The project's own checks on these databases:
 
 CI (``.ci/run`` in an empty environment on a clean clone of ``6c23d2b``) passed in about 40
 minutes beside the sign-off run.
+
+Toggle rates on the final databases (``make toggle-rates``: each level's own cells at TT with
+their clock trees and sign-off's TT parasitics; toggles a net a cycle over every net of the routed
+netlist that the bench traced, reset included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tile, toggles
+     - tile, power
+     - top's own cells, toggles
+     - top's own cells, power
+   * - power virus
+     - 0.368
+     - 25.07 mW
+     - 0.544
+     - 47.91 mW
+   * - sustained workload
+     - 0.226
+     - 18.19 mW
+     - 0.353
+     - 31.62 mW

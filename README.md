@@ -66,7 +66,7 @@ record is `runs/2026-12-25_egr_in_valid_window.rst`; top-flow-17's earlier ECOs 
 | no unknown control output after reset | four-state simulation | passes | `make reset-sim` |
 | static IR drop, each level's share at the power-virus run's power | at most 1.25% per rail | tile 0.61%; top 0.87% | final databases, sign-off |
 | static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | 2.03% VDD (top 1.73%, tile 0.30%), 1.79% VSS, margin 0.97% against the model's 0.19% disagreement with OpenROAD; 1.41% and 1.28% at the eight real positions | `make drop-sweep` on the final databases, top at 47.78 mW |
-| power-virus and workload toggle rates | recorded side by side | tile 0.368 and 0.226 toggles a net a cycle, 25.07 and 18.19 mW; top's own cells 0.508 and 0.310, 34.72 and 22.69 mW (top-flow-13) | `make toggle-rates` |
+| power-virus and workload toggle rates | recorded side by side | tile 0.368 and 0.226 toggles a net a cycle, 25.07 and 18.19 mW; top's own cells 0.544 and 0.353, 47.91 and 31.62 mW | `make toggle-rates` on the final databases |
 | mutants | 26 of 30, 14 of 20 control | tile 28 and 18, top 29 and 17 | sign-off, bench with the ring map test |
 | port skew, top | at most 47.1 ps | 33.0 ps at SS; clock-pin slew at most 56.4 ps at TT against 60 ps | top-flow-17 after its third ECO, sign-off |
 | coverage, lines and branches | 90% | tile 100% and 99.3%, top 100% and 98.9% | sign-off, CI |
