@@ -210,3 +210,13 @@ netlist that the bench traced, reset included):
      - 18.19 mW
      - 0.353
      - 31.62 mW
+
+Hand-off
+--------
+
+``make handoff`` on these databases and sign-off runs wrote 106 files (614.4 MB, with a SHA-256
+manifest) into ``build/handoff``: GDS, netlists, SPEF at three corners, SDC of both modes, timing
+and port reports at every corner and mode, drop reports and maps, the tile's LEF and the top's,
+and Liberty of both levels at each corner, each written in a session of its own without a
+driving cell and with pin limits. The sessions that write the top's Liberty report 540
+unannotated drivers against sign-off's SPEF; which nets those are was not read.

@@ -22,7 +22,7 @@ The top of record is top-flow-17 after its third timing ECO (two rounds, `make t
 on commit `393c2f8`), built from synthesis with the flow scripts of commit `e684d21`; the tile of
 record is tile-clean-2 after its timing ECO (`make tile-eco-timing`, commit `e544e48`). Their
 record is `runs/2026-12-25_egr_in_valid_window.rst`; top-flow-17's earlier ECOs are in
-`runs/2026-12-25_top_flow_17.rst`. A clean-clone CI run of `.ci/run` passed on `dd72e68`.
+`runs/2026-12-25_top_flow_17.rst`. A clean-clone CI run of `.ci/run` passed on `6c23d2b`.
 
 - `llr_tile` gives **SIGNOFF PASS** in a whole run of both modes (`--record`, in
   `runs/signoff.csv`): setup +3.8 ps at SS, hold +6.9 ps at FF, 25.07 mW under the power
