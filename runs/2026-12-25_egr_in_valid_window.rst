@@ -220,3 +220,13 @@ and port reports at every corner and mode, drop reports and maps, the tile's LEF
 and Liberty of both levels at each corner, each written in a session of its own without a
 driving cell and with pin limits. The sessions that write the top's Liberty report 540
 unannotated drivers against sign-off's SPEF; which nets those are was not read.
+
+Release bars
+------------
+
+``signoff run --release`` on the same databases, with the tree at commit ``858798c``: ``llr_top``
+SIGNOFF PASS, 30 checks passed (``-j 8``, about an hour); ``llr_tile`` SIGNOFF PASS, 28 checks
+passed (``-j 3``). The tile's first release run, beside the top's, the hand-off and the toggle-rate
+run, failed its coverage check when the kernel killed Verilator's build for memory (signal 9);
+it was run again with only the top's release run beside it. Both runs' ``record`` checks find
+their figures within 2% of ``runs/signoff.csv``.

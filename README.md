@@ -33,6 +33,10 @@ record is `runs/2026-12-25_egr_in_valid_window.rst`; top-flow-17's earlier ECOs 
   passed, nothing pending): setup +7.8 ps at SS, hold +2.1 ps at FF, port skew 33.0 ps, clock-pin
   slew at most 56.4 ps at TT, no pin over the slew limit, DRC, LVS and routing clean, power
   248.37 mW under the power virus (the top's own cells 47.78 mW), drop 0.87%.
+- `signoff run --release` (the release bars, nothing open) gives **SIGNOFF PASS** at both
+  levels on these databases, run on commit `858798c`: tile 28 checks, top 30, the `record`
+  check (figures within 2% of `runs/signoff.csv`) among them. Release 1.0 is not named: the
+  clean `make signoff` of a release commit that it needs has not been run.
 - Flat timing across both levels passes: setup +7.78 ps at SS, hold +2.10 ps at FF, and
   hierarchical timing reads no listed endpoint more than 1.72 ps better than flat timing.
 - Closed at their causes in this pass: `egr_in_valid`'s window (a `BUFx2` inside the tile drove
