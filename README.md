@@ -41,16 +41,16 @@ record is `runs/2026-12-25_egr_in_valid_window.rst`; top-flow-17's earlier ECOs 
   hierarchical timing reads no listed endpoint more than 1.72 ps better than flat timing.
 - Closed at their causes in this pass: `egr_in_valid`'s window (a `BUFx2` inside the tile drove
   nine clock-gate enables, and the tile's budget had been measured with ideal clocks), the
-  edges up to 1.89 ns on the pool's inputs from the tiles' tied VC bits (100 um of thin wire a
-  repeater now), and the clock slew on four `ring_clk` pins (two registers hung at the far end
-  of a leaf now have a local clock buffer).
+  edges up to 1.89 ns on the pool's inputs from the tiles' tied VC bits (up to 480 um of thin
+  wire behind one buffer; a repeater every 100 um now), and the clock slew on four `ring_clk`
+  pins (registers hung at the far end of their leaves now have a local clock buffer).
 - Open: `make signoff` from a clean checkout has not been run end to end (it rebuilds both
   levels from synthesis, and was not run in one piece); the databases of record come from the stages
   that it runs, but top-flow-17's first ECO round ran before the second round's SDC setting
   existed and tile-clean-2 was routed before the tile's new `egr_in_valid` budget. The tile's
   clock taps still aim 6.5% after the top's mean, which was chosen for `egr_in_valid`'s old
-  setup window; the top's hold repair puts in 18,388 buffers after the tree for that reason
-  and the trunk's derates. RTL freeze stands at `bcb7ec0`.
+  setup window; the top's hold repair puts in 18,388 buffers after the tree, and whether an
+  earlier tap target would cut them was not tried. RTL freeze stands at `bcb7ec0`.
 
 | target | specification | measured | run |
 |---|---|---|---|
