@@ -17,7 +17,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/llr_top/config.mk
 SIGNOFF = signoff run
 
 .PHONY: all ci model model-python bench coverage mutants early floorplan-check \
-        port-budgets tile-synth tile-place tile tile-eco-timing tile-views tile-views-placed top-synth top-place top top-flow top-eco top-eco-timing top-eco-timing-2 handoff signoff \
+        port-budgets tile-synth tile-place tile tile-eco-timing tile-views tile-views-placed top-synth top-place top top-flow top-eco top-eco-timing top-eco-timing-2 handoff signoff signoff-tile signoff-top \
         scan-shift reset-sim own-checks drop-sweep toggle-rates ring-map clean
 
 all: tile top
@@ -347,10 +347,24 @@ handoff:
 
 # sign-off
 
-signoff: top
+# The tile's sign-off run reads only the tile, so it runs beside the top's flow, which reads only the tile's views.
+# The two run from the shell, not as make jobs: the flow's recipes call make in steps that must not overlap. The
+# own checks follow two at a time, whatever the verdicts, and the target fails if anything failed.
+signoff:
+	$(MAKE) --no-print-directory tile
+	mkdir -p build
+	$(MAKE) --no-print-directory signoff-tile > build/signoff_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory top-flow signoff-top; top_status=$$?; \
+	wait $$tile; tile_status=$$?; cat build/signoff_tile.log; \
+	$(MAKE) --no-print-directory -k -j 2 scan-shift reset-sim own-checks drop-sweep toggle-rates; checks_status=$$?; \
+	echo "make signoff: tile sign-off $$tile_status, top flow and sign-off $$top_status, own checks $$checks_status"; \
+	test $$tile_status -eq 0 -a $$top_status -eq 0 -a $$checks_status -eq 0
+
+signoff-tile:
 	$(SIGNOFF) signoff/llr_tile.toml -j $(THREADS) --record
+
+signoff-top:
 	$(SIGNOFF) signoff/llr_top.toml -j $(THREADS) --record
-	$(MAKE) --no-print-directory -k scan-shift reset-sim own-checks drop-sweep toggle-rates
 
 clean:
 	rm -rf $(FLOW_WORK) build/signoff
