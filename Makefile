@@ -68,8 +68,8 @@ tile:
 # scripted ECO on the routed tile (flow/common/eco_timing.tcl): hold, slew and setup repair on sign-off's own
 # parasitics of 6_2_routed.odb, against the flow's SDC as it stands, then the GDS and the flow's extraction again,
 # which the views read. tile-clean-2 was routed before egr_in_valid's budget moved; this stage met the new one.
-# On tile-clean-2 the router stopped with DRT-1231 on a scan input that no change touched, so that pin's net is
-# routed again as well (ECO_REROUTE_PINS).
+# Where the router stops with DRT-1231 on a pin that no change touched, the stage routes that pin's net again
+# (eco_timing.tcl); where nothing needs repair, it does not route at all.
 TILE_ECO_PARASITICS := build/signoff/tile_eco_parasitics
 tile-eco-timing:
 	cp $(TILE_RESULTS)/6_2_routed.odb $(TILE_RESULTS)/6_final.odb
@@ -78,7 +78,7 @@ tile-eco-timing:
 	  ECO_INPUT_ODB=6_2_routed.odb ECO_SDC=$(ROOT)/flow/llr_tile/flow.sdc ECO_SPEF_DIR=$(ROOT)/$(TILE_ECO_PARASITICS)/parasitics \
 	  ECO_HOLD_MARGIN=0 ECO_SETUP_MARGIN=0 ECO_MAX_SLEW=320 ECO_ALLOW_CONGESTION=0 ECO_WRITE_SPEF=1 \
 	  ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_STEPS=4 ECO_HOLD_SETUP_GUARD=30 \
-	  ECO_REROUTE_PINS='data_pipe.output_register.slice[5].stored[40]*/SI' ECO_DROUTE_END_ITER=10 ECO_KEEP_PORT_NETS=1
+	  ECO_DROUTE_END_ITER=10 ECO_KEEP_PORT_NETS=1
 	# KLayout's DEF reader also reads every LEF beside the DEF, and the tile's own abstract would clash with the
 	# design; tile-views writes it again
 	rm -f $(TILE_RESULTS)/llr_tile.lef $(TILE_RESULTS)/llr_tile_stock.lef

@@ -299,7 +299,54 @@ set end_iter 20
 if {[info exists ::env(ECO_DROUTE_END_ITER)]} {
   set end_iter $::env(ECO_DROUTE_END_ITER)
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_timing_drc.rpt -verbose 1 -droute_end_iter $end_iter
+# With no net touched there is nothing to route: the routed database stands as it was, and the router is not run,
+# since on a routed block it can stop on pins that no change touched (below).
+# The router can stop with DRT-1231 (no access point) on a pin of a net that kept its wires: in the clean rebuild
+# of the tile, on the scan enable of an ingress register that no change touched. The pin's net then loses its
+# wires too and the router runs again, ECO_DRT_RETRIES times at most. The pin's name is read from this run's log
+# (LOG_DIR/RUN_LOG_NAME_STEM.log, which the flow's run target writes as the run goes); without it the error stands.
+proc eco_missing_access_pin {} {
+  set path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  if {![file exists $path]} {
+    return ""
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$pins eq ""} {
+    return ""
+  }
+  return [string map {\\ {}} [lindex $pins end]]
+}
+set retries 2
+if {[info exists ::env(ECO_DRT_RETRIES)]} {
+  set retries $::env(ECO_DRT_RETRIES)
+}
+if {[dict size $touched] == 0} {
+  utl::info FLW 985 "ECO: no change, so no routing"
+} else {
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_timing_drc.rpt -verbose 1 \
+                   -droute_end_iter $end_iter} message]} {
+      break
+    }
+    set name [eco_missing_access_pin]
+    if {$attempt >= $retries || ![string match *DRT-1231* $message] || $name eq ""} {
+      utl::error FLW 984 "ECO: detailed route stopped ($message)"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+    if {[dict exists $touched [$net getName]]} {
+      utl::error FLW 983 "ECO: $name has no access point, and its net [$net getName] was routed again already"
+    }
+    dict set touched [$net getName] $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    utl::warn FLW 982 "ECO: $name had no access point; its net [$net getName] loses its wires and the router runs again"
+  }
+}
 filler_placement $::env(FILL_CELLS)
 
 # new cells take their supplies like the others
