@@ -19,13 +19,13 @@ set_timing_derate -late 1.05
 
 # A tile's timing view holds one table for each clock-to-output arc, written from the tile's longest path
 # (write_timing_model), while hold at the top is timed on the shortest. On the tile's sign-off parasitics the
-# shortest clock-to-output path of each core_clk output is 0.902 to 0.956 of the longest at SS, 0.931 to 0.958 at
-# TT and 0.934 to 0.957 at FF; flat timing read top-flow-16's hold 22 ps worse than this hierarchical timing on
+# shortest clock-to-output path of each core_clk output is 0.9013 to 0.9588 of the longest at SS, 0.9282 to 0.9590 at
+# TT and 0.9308 to 0.9584 at FF; flat timing read top-flow-16's hold 22 ps worse than this hierarchical timing on
 # the retiming registers fed by tile outputs. The tiles' early data arcs therefore take the least of those
-# ratios times the design's early derate, 0.902 x 0.95 = 0.857. Where the tile is read as its netlist (flat
+# ratios times the design's early derate, 0.9013 x 0.95 = 0.8562, so 0.856. Where the tile is read as its netlist (flat
 # timing) there is no such view and the design's derate stands alone.
 if {[llength [get_lib_cells -quiet */llr_tile]]} {
-  set_timing_derate -early -cell_delay -data 0.857 [get_cells {gen_tile[*].u_tile}]
+  set_timing_derate -early -cell_delay -data 0.856 [get_cells {gen_tile[*].u_tile}]
 }
 
 source /opt/signoff/sdc.tcl
