@@ -173,9 +173,10 @@ under a 20 um square. The block's M8 and M9 mesh spreads the current to the tile
 checked at the worst offset of the array against a tile, found in steps of at most 5 um over
 one period, so the array may sit at any offset to the block as long as its pitch and
 checkerboard are kept. At 1.2 times the power-virus load a tile cell drops at most 2.03% on VDD
-and 1.79% on VSS at the worst offset, and 1.41% and 1.28% at the array position of the sign-off
-run, against 3% (top-flow-17 after its third ECO, whose own cells draw 47.78 mW under the virus with their hold
-buffers).
+and 1.85% on VSS at the worst offset, and 1.46% and 1.37% at the array position of the sign-off
+run, against 3% (the clean rebuild of commit ``54aa9e6``, whose top's own cells draw 49.12 mW under
+the virus with their hold buffers). The tile's own share is largest along its east edge, where its
+M5 straps end 2.96 um short of the core's edge (``runs/2026-12-26_clean_rebuild.rst``).
 
 .. list-table:: Power at TT
    :header-rows: 1

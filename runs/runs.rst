@@ -373,3 +373,47 @@ the last column.
      - 16,571 own
      - 6,127.5 (top's placed cells)
      - ``2026-12-25_egr_in_valid_window.rst``
+   * - clean-1 (``3529929``)
+     - tile
+     - ``make signoff`` from an empty ``build/``: stopped in the tile's ECO stage (DRT-1231 on a pin no change touched)
+     - +6.0 (ECO's reading, sign-off parasitics, SS)
+     - --
+     - +9.4 (ECO's reading, FF)
+     - --
+     - stopped
+     - 21,352
+     - --
+     - ``2026-12-26_clean_rebuild.rst``
+   * - clean-2 (``54aa9e6``)
+     - tile
+     - ``make signoff`` from an empty ``build/``: routed, ECO with no change, whole sign-off run, SIGNOFF PASS
+     - +2.9 (sign-off, SS)
+     - 0
+     - +9.4 (sign-off, FF)
+     - --
+     - 0 router markers, no DRC marker
+     - 21,352
+     - 4,362.4 (placed and routed)
+     - ``2026-12-26_clean_rebuild.rst``
+   * - clean-2 (``54aa9e6``)
+     - top
+     - same run: routed, two ECO rounds, whole sign-off run, SIGNOFF PASS; own checks: ``tile_early_derate`` failed (0.857 against 0.8562)
+     - +6.6 (sign-off, SS)
+     - 0
+     - +2.3 (sign-off, FF)
+     - --
+     - 0 router markers, no DRC marker
+     - 16,571 own
+     - 6,280.8 (top's placed cells)
+     - ``2026-12-26_clean_rebuild.rst``
+   * - tile-m5-centred
+     - tile
+     - ``make tile`` with the M5 straps centred (offset 1.66 um), 4 threads; eleven sign-off checks, all pass
+     - +7.3 (sign-off, SS)
+     - 0
+     - +3.6 (sign-off, FF)
+     - --
+     - 0 router markers, no DRC marker
+     - 21,352
+     - 4,353.6 (placed and routed)
+     - ``2026-12-26_clean_rebuild.rst``
