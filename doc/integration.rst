@@ -59,9 +59,9 @@ Clocks and resets
      - active low, asynchronous, held low for at least 80 ns
 
 The two resets may be asserted alone or together, in any order, and the block synchronizes
-both. The mean clock arrival at the block's registers, from the clock pins, is 611 ps for
-``core_clk`` and 553 ps for ``ring_clk`` at SS, 477 and 436 ps at TT, and 399 and 369 ps at FF
-(top-flow-17 after its third ECO, sign-off).
+both. The mean clock arrival at the block's registers, from the clock pins, is 622 ps for
+``core_clk`` and 544 ps for ``ring_clk`` at SS, 485 and 428 ps at TT, and 407 and 361 ps at FF
+(the clean rebuild of commit ``54aa9e6``, sign-off).
 
 A core reset is a link reset. After it the tile expects sequence number 0 and reports an
 acknowledgment of 4095, so the link partner must restart its sequence as well. Words that arrive
@@ -186,17 +186,17 @@ M5 straps end 2.96 um short of the core's edge (``runs/2026-12-26_clean_rebuild.
      - top's own cells
      - block
    * - power virus (``+test=virus``)
-     - 25.07 mW
-     - 47.78 mW (47.91 mW in the toggle-rate run)
-     - 248.37 mW
+     - 25.22 mW
+     - 49.12 mW
+     - 250.90 mW
    * - sustained workload (``+test=workload``)
      - 18.19 mW
      - 31.62 mW
      - 177.1 mW (eight tiles and the top's own cells)
 
-The virus figures are sign-off's on top-flow-17 after its third ECO (its hold buffers raised
-the top's own virus power from 37.74 mW on top-flow-16). The workload figures, and the virus
-figure in brackets, come from ``make toggle-rates`` on the same routed databases, each level's own
+The virus figures are sign-off's on the clean rebuild of commit ``54aa9e6``. The workload
+figures come from ``make toggle-rates`` on the databases before it (tile-clean-2 after its ECO,
+top-flow-17 after its third ECO, whose sign-off virus figures were 25.07, 47.78 and 248.37 mW), each level's own
 cells with their clock trees at TT with sign-off's TT parasitics: toggles a net a cycle, counted
 over every net of the routed netlist that the bench traced, reset included, are 0.368 (virus)
 and 0.226 (workload) in the tile and 0.544 and 0.353 in the top's own logic.
@@ -205,8 +205,9 @@ Not checked
 -----------
 
 The ring's access latency and glitch power have not been measured. Both levels give SIGNOFF
-PASS on the databases of record (tile-clean-2 after its ECO, top-flow-17 after its third ECO)
-with nothing on the pending list, and flat timing across both levels passes; ``make signoff``
-from a clean checkout, which rebuilds both levels from synthesis, has not been run in one piece,
-so these views come from the stages that it runs, run one after another (the README names
-them).
+PASS in one ``make signoff`` from a clean checkout of commit ``54aa9e6``, with nothing on the
+pending list, and flat timing across both levels passes on its databases; that run's own check of
+the tiles' early derate failed (the top's SDCs set 0.857 where the rebuilt tile allows 0.8562), and
+the SDCs now set 0.856, with the top's timing checks passing on the same databases, but no clean
+run has been made with it (``runs/2026-12-26_clean_rebuild.rst``). The tile's drop hot spots along
+its east edge are known and a fix was measured on the tile alone; it is not in these views.
