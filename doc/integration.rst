@@ -190,16 +190,15 @@ M5 straps end 2.96 um short of the core's edge (``runs/2026-12-26_clean_rebuild.
      - 49.12 mW
      - 250.90 mW
    * - sustained workload (``+test=workload``)
-     - 18.19 mW
-     - 31.62 mW
-     - 177.1 mW (eight tiles and the top's own cells)
+     - 18.31 mW
+     - 32.28 mW
+     - 178.8 mW (eight tiles and the top's own cells)
 
 The virus figures are sign-off's on the clean rebuild of commit ``54aa9e6``. The workload
-figures come from ``make toggle-rates`` on the databases before it (tile-clean-2 after its ECO,
-top-flow-17 after its third ECO, whose sign-off virus figures were 25.07, 47.78 and 248.37 mW), each level's own
-cells with their clock trees at TT with sign-off's TT parasitics: toggles a net a cycle, counted
-over every net of the routed netlist that the bench traced, reset included, are 0.368 (virus)
-and 0.226 (workload) in the tile and 0.544 and 0.353 in the top's own logic.
+figures come from ``make toggle-rates`` in the same run, each level's own cells with their clock
+trees at TT with sign-off's TT parasitics (its virus figures: 25.22 mW and 49.25 mW): toggles a
+net a cycle, counted over every net of the routed netlist that the bench traced, reset included,
+are 0.370 (virus) and 0.227 (workload) in the tile and 0.557 and 0.358 in the top's own logic.
 
 Not checked
 -----------

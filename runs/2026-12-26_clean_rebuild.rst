@@ -274,3 +274,33 @@ With the tiles' early derate at 0.856 (commit ``16f6118``), a sign-off run of th
 checks on the same databases (``signoff run signoff/llr_top.toml --only
 parasitics,slack,corners,electrical``) passes all four, setup +6.58 ps and hold +2.32 ps, the
 same as at 0.857.
+
+End of the run
+--------------
+
+``make toggle-rates`` (inside the run) on the rebuild's routed databases, each level's own cells
+at TT with sign-off's TT parasitics:
+
+.. list-table:: Toggle rates and power, clean rebuild
+   :header-rows: 1
+
+   * - level
+     - virus: toggles a net a cycle, mW
+     - workload: toggles a net a cycle, mW
+   * - llr_tile (27,971 nets)
+     - 0.3695, 25.22
+     - 0.2269, 18.31
+   * - llr_top's own cells (77,371 nets, the tiles' left out)
+     - 0.5570, 49.25
+     - 0.3579, 32.28
+
+``make signoff`` ended at 05:22 UTC after 268 min 59 s of wall time with exit 2, printing
+``make signoff: tile sign-off 0, top flow and sign-off 0, own checks 2``: the only failure is
+``tile_early_derate`` above.
+
+``make handoff`` then ran in the same folder from the rebuild's databases (13 min 16 s, exit 0):
+106 files, 620.3 MB. Its views carry the SDCs of ``54aa9e6`` (tile early derate 0.857). Its
+Liberty sessions report 536 unannotated drivers for the tile against sign-off's SPEF, as before;
+their cause was not read.
+
+``signoff run --release`` was not run on the rebuild.

@@ -19,8 +19,8 @@ the right), both from the GDS of the clean rebuild of commit `54aa9e6`.
 ## Status
 
 The figures below come from one `make signoff` from a fresh clone of commit `54aa9e6` with an
-empty `build/`, on this machine at the Makefile's 8 threads (00:53 to about 05:00 UTC on
-2026-12-26): both levels rebuilt from synthesis to GDS with every ECO stage, each level's whole
+empty `build/`, on this machine at the Makefile's 8 threads (00:53 to 05:22 UTC on
+2026-12-26, 4 h 29 min): both levels rebuilt from synthesis to GDS with every ECO stage, each level's whole
 sign-off run with `--record`, then the project's own checks. Its record is
 `runs/2026-12-26_clean_rebuild.rst`. A first attempt on `3529929` stopped in the tile's ECO
 (DRT-1231 on a pin that no change touched); `54aa9e6` routes nothing where nothing needs repair,
@@ -34,7 +34,7 @@ and routes such a pin's net again.
   clean, 250.90 mW under the power virus (the top's own cells 49.12 mW), drop 0.88% VDD and 0.75% VSS,
   58,750 placed cells.
 - Own checks of that run: scan shift passes at both levels (8 chains each), the four-state reset
-  simulation passes, the drop sweep passes (2.03% VDD and 1.85% VSS at the worst offset, margin
+  simulation passes, toggle rates were taken (table), the drop sweep passes (2.03% VDD and 1.85% VSS at the worst offset, margin
   0.97% against the model's 0.13% disagreement; 1.46% and 1.37% at the real positions).
   **`tile_early_derate` failed**: the rebuilt tile's shortest clock-to-output path is 0.9013 of its
   longest (`egr_out_data[462]`, SS), so the top's SDCs may derate the tiles' early arcs by at most
@@ -51,6 +51,8 @@ and routes such a pin's net again.
   with setup +7.3 ps and hold +3.6 ps on that database and DRC, LVS and routing clean; it is an
   experiment, not taken through the top, and the release candidate keeps the old offset. The next
   hot spots, the clock gates' leaf buffers, were not spread.
+- `make handoff` was run from the rebuild's databases in the rebuild's folder (106 files,
+  620.3 MB); its views carry the release candidate's SDCs (derate 0.857).
 - Open: a clean `make signoff` of the fixed commit and release 1.0; the centred M5 straps through
   both levels; the top's hold repair still puts in about 18,000 buffers after the tree (an
   earlier tile clock-tap target was not tried). RTL freeze stands at `bcb7ec0`.
@@ -73,7 +75,7 @@ and routes such a pin's net again.
 | no unknown control output after reset | four-state simulation | passes | `make reset-sim`, clean rebuild of `54aa9e6` |
 | static IR drop, each level's share at the power-virus run's power | at most 1.25% per rail | tile 0.61% VDD, 0.67% VSS; top 0.88% VDD, 0.75% VSS | clean rebuild of `54aa9e6`, sign-off |
 | static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | 2.03% VDD (top 1.56%, tile 0.47%), 1.85% VSS, margin 0.97% against the model's 0.13% disagreement with OpenROAD; 1.46% and 1.37% at the eight real positions | `make drop-sweep`, clean rebuild of `54aa9e6`, top at 49.12 mW |
-| power-virus and workload toggle rates | recorded side by side | tile 0.368 and 0.226 toggles a net a cycle, 25.07 and 18.19 mW; top's own cells 0.544 and 0.353, 47.91 and 31.62 mW | `make toggle-rates` on the final databases |
+| power-virus and workload toggle rates | recorded side by side | tile 0.370 and 0.227 toggles a net a cycle, 25.22 and 18.31 mW; top's own cells 0.557 and 0.358, 49.25 and 32.28 mW | `make toggle-rates`, clean rebuild of `54aa9e6` |
 | mutants | 26 of 30, 14 of 20 control | tile 28 and 18, top 29 and 17 | sign-off, clean rebuild of `54aa9e6` |
 | port skew, top | at most 47.1 ps | 30.3 ps (FF; 26.8 ps at SS); clock-pin slew at most 54.9 ps at TT against 60 ps | clean rebuild of `54aa9e6`, sign-off |
 | coverage, lines and branches | 90% | tile 100% and 99.3%, top 100% and 98.9% | clean rebuild of `54aa9e6`, sign-off |
@@ -120,7 +122,7 @@ OpenROAD, Verilator, Icarus Verilog, Python 3.11, and for `make model` the Debia
 | `make tile-place`, `make top-place` | a level through global placement |
 | `make tile`, `make top` | a level to GDS, with its scripted ECO stages |
 | `make tile-eco-timing` | the tile's ECO on its routed database: hold, slew and setup repair on sign-off's parasitics at the SDC as it stands, port nets kept, then GDS (views with `make tile-views`) |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs with `--record` (the tile's beside the top's flow), then the project's own checks two at a time; run end to end on `54aa9e6` in about four hours and a quarter |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs with `--record` (the tile's beside the top's flow), then the project's own checks two at a time; run end to end on `54aa9e6` in 4 h 29 min |
 | `python3 scripts/ir_maps.py` | each level's sign-off drop map and its hot spots, from `build/signoff/*/ir` |
 | `make top-eco`, `make top-eco-timing` | the scripted ECO stages of `make top` on the routed top: port net names and supplies, then hold, slew and setup repair on sign-off's parasitics in two rounds (the second, `make top-eco-timing-2`, on the first one's result), with repeaters on the tiles' tied outputs and local buffers for far clock pins |
 | `make port-budgets` | the tile's port budgets that the top leaves, read on the top's placed database |
