@@ -41,7 +41,7 @@ and routes such a pin's net again.
   0.95 x 0.9013 = 0.8562, and they set 0.857. `make signoff` therefore ended with a failure, and the
   recipe's later own checks (flat timing, Vt share, utilization) were run by hand on the same
   databases (results in the record). Commit `16f6118` sets 0.856; the top's timing checks on the
-  same databases with it are in the record.
+  same databases with it pass unchanged (+6.58 ps setup, +2.32 ps hold).
 - Release 1.0 is not named: the clean run of `54aa9e6` did not pass every own check, and the clean
   `make signoff` of the commit with the derate fixed has not been run. `signoff run --release` was
   last run (PASS at both levels) on the databases of record before this rebuild (commit `858798c`).
