@@ -219,12 +219,15 @@ toggle-rates:
 	python3 scripts/toggle_rates.py --threads $(THREADS)
 
 # flat timing reads the parasitics that each level's sign-off run extracts
+# every check runs whatever the verdict of the one before; the target fails if any failed
 own-checks:
-	python3 scripts/tile_early_derate.py --results $(TILE_RESULTS)
-	python3 scripts/flat_timing.py --threads $(THREADS)
-	python3 scripts/vt_share.py $(TILE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+	status=0; \
+	python3 scripts/tile_early_derate.py --results $(TILE_RESULTS) || status=1; \
+	python3 scripts/flat_timing.py --threads $(THREADS) || status=1; \
+	python3 scripts/vt_share.py $(TILE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v || status=1; \
 	python3 scripts/utilization.py $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/6_final.odb \
-	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/6_final.odb
+	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/6_final.odb || status=1; \
+	test $$status -eq 0
 
 # hand-off views for chip integration, from the final databases and each level's sign-off run
 HANDOFF := build/handoff

@@ -18,14 +18,17 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # A tile's timing view holds one table for each clock-to-output arc, written from the tile's longest path
-# (write_timing_model), while hold at the top is timed on the shortest. On the tile's sign-off parasitics the
-# shortest clock-to-output path of each core_clk output is 0.9013 to 0.9588 of the longest at SS, 0.9282 to 0.9590 at
-# TT and 0.9308 to 0.9584 at FF; flat timing read top-flow-16's hold 22 ps worse than this hierarchical timing on
-# the retiming registers fed by tile outputs. The tiles' early data arcs therefore take the least of those
-# ratios times the design's early derate, 0.9013 x 0.95 = 0.8562, so 0.856. Where the tile is read as its netlist (flat
-# timing) there is no such view and the design's derate stands alone.
+# (write_timing_model), while hold at the top is timed on the shortest. On the tile's sign-off parasitics the least
+# ratio of shortest to longest clock-to-output path over the core_clk outputs was 0.9013 at SS (egr_out_data[462]) in
+# the clean rebuild of the tile with M5 straps at offset 0.3 um, and 0.8971 (egr_out_data[70], SS) with the straps
+# centred; TT and FF read 0.928 to 0.933. Flat timing read top-flow-16's hold 22 ps worse than this hierarchical
+# timing on the retiming registers fed by tile outputs. The tiles' early data arcs therefore take at most the least
+# ratio times the design's early derate (0.8971 x 0.95 = 0.8522). 0.84 leaves room for a ratio down to 0.8843, so
+# that a rebuilt tile does not move the limit past the SDC (0.857 failed by 0.0008 on one rebuild); the check
+# tile_early_derate holds it against each build's own ratios. Where the tile is read as its netlist (flat timing)
+# there is no such view and the design's derate stands alone.
 if {[llength [get_lib_cells -quiet */llr_tile]]} {
-  set_timing_derate -early -cell_delay -data 0.856 [get_cells {gen_tile[*].u_tile}]
+  set_timing_derate -early -cell_delay -data 0.84 [get_cells {gen_tile[*].u_tile}]
 }
 
 source /opt/signoff/sdc.tcl

@@ -52,7 +52,10 @@ export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
 export TILE_M5_STRAP_WIDTH = 0.12
 export TILE_M5_STRAP_SPACING = 0.072
 export TILE_M5_STRAP_PITCH = 5.4
-export TILE_M5_STRAP_OFFSET = 0.3
+# The M5 pairs are centred on the core (1.08 to 53.19 um): at offset 0.3 the last pair ended 2.96 um short of the
+# east edge and the tile's worst drop sat on the east-edge registers (0.61% VDD); at 1.66 both ends are 1.66 um and
+# about 1.3 um from a pair and the tile read 0.44% VDD / 0.48% VSS (tile-m5-centred, 2026-12-26 clean rebuild record).
+export TILE_M5_STRAP_OFFSET = 1.66
 export TILE_M6_STRAP_WIDTH = 0.288
 export TILE_M6_STRAP_SPACING = 0.096
 export TILE_M6_STRAP_PITCH = 5.12
