@@ -291,7 +291,7 @@ the same way and add rows here.
        the tile's derates out and are timed at an ideal input edge (``egr_in_valid``'s setup
        22 ps better than flat timing).
      - high
-     - The top's SDCs derate the tiles' early data arcs by 0.857, held against the tile's own
+     - The top's SDCs derate the tiles' early data arcs by 0.84, held against the tile's own
        shortest and longest paths by ``scripts/tile_early_derate.py``; the views carry the
        difference that the tile's derates make to each input's constraints, timed at a 20 ps
        edge.

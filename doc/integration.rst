@@ -59,9 +59,9 @@ Clocks and resets
      - active low, asynchronous, held low for at least 80 ns
 
 The two resets may be asserted alone or together, in any order, and the block synchronizes
-both. The mean clock arrival at the block's registers, from the clock pins, is 622 ps for
-``core_clk`` and 544 ps for ``ring_clk`` at SS, 485 and 428 ps at TT, and 407 and 361 ps at FF
-(the clean rebuild of commit ``54aa9e6``, sign-off).
+both. The mean clock arrival at the block's registers, from the clock pins, is 620 ps for
+``core_clk`` and 547 ps for ``ring_clk`` at SS, 485 and 430 ps at TT, and 407 and 362 ps at FF
+(the release run of commit ``f261fac``, sign-off).
 
 A core reset is a link reset. After it the tile expects sequence number 0 and reports an
 acknowledgment of 4095, so the link partner must restart its sequence as well. Words that arrive
@@ -142,8 +142,8 @@ file is listed with its size and checksum in ``MANIFEST.txt``.
        ``max_capacitance`` on every output from the cell that drives it; the tile's views are
        written for a 25 ps clock edge, which the top's tile clock drivers give. A view holds one
        table for each clock-to-output arc, from the block's longest path; the tile's shortest
-       paths are 0.902 to 0.961 of it, so hold against a tile's outputs takes an early data
-       derate on the instance (the top's SDCs set 0.857). The tile's views used by the top's
+       paths are 0.897 to 0.966 of it, so hold against a tile's outputs takes an early data
+       derate on the instance (the top's SDCs set 0.84). The tile's views used by the top's
        flow carry the tile's own derates on their setup and hold constraints, timed for a
        20 ps data edge; the Liberty files of ``make handoff`` are written by
        ``write_timing_model`` alone and carry neither
@@ -172,11 +172,13 @@ the two rails alternating as a checkerboard, with each bump landing on the block
 under a 20 um square. The block's M8 and M9 mesh spreads the current to the tiles. The drop is
 checked at the worst offset of the array against a tile, found in steps of at most 5 um over
 one period, so the array may sit at any offset to the block as long as its pitch and
-checkerboard are kept. At 1.2 times the power-virus load a tile cell drops at most 2.03% on VDD
-and 1.85% on VSS at the worst offset, and 1.46% and 1.37% at the array position of the sign-off
-run, against 3% (the clean rebuild of commit ``54aa9e6``, whose top's own cells draw 49.12 mW under
-the virus with their hold buffers). The tile's own share is largest along its east edge, where its
-M5 straps end 2.96 um short of the core's edge (``runs/2026-12-26_clean_rebuild.rst``).
+checkerboard are kept. At 1.2 times the power-virus load a tile cell drops at most 2.05% on VDD
+and 1.79% on VSS at the worst offset, and 1.30% and 1.15% at the array position of the sign-off
+run, against 3% (the release run of commit ``f261fac``, whose top's own cells draw 47.90 mW under
+the virus with their hold buffers). The tile's own drop (0.44% VDD, 0.48% VSS at the
+virus run's power) is largest at the leaf buffers of its egress stages' clock gates; its M5
+straps are centred on the core, which cleared the earlier hot spot along its east edge (run
+record of the release).
 
 .. list-table:: Power at TT
    :header-rows: 1
@@ -186,27 +188,31 @@ M5 straps end 2.96 um short of the core's edge (``runs/2026-12-26_clean_rebuild.
      - top's own cells
      - block
    * - power virus (``+test=virus``)
-     - 25.22 mW
-     - 49.12 mW
-     - 250.90 mW
+     - 25.24 mW
+     - 47.90 mW
+     - 249.81 mW
    * - sustained workload (``+test=workload``)
      - 18.31 mW
-     - 32.28 mW
-     - 178.8 mW (eight tiles and the top's own cells)
+     - 31.42 mW
+     - 177.9 mW (eight tiles and the top's own cells)
 
-The virus figures are sign-off's on the clean rebuild of commit ``54aa9e6``. The workload
+The virus figures are sign-off's on the release run of commit ``f261fac``. The workload
 figures come from ``make toggle-rates`` in the same run, each level's own cells with their clock
-trees at TT with sign-off's TT parasitics (its virus figures: 25.22 mW and 49.25 mW): toggles a
+trees at TT with sign-off's TT parasitics (its virus figures: 25.24 mW and 48.02 mW): toggles a
 net a cycle, counted over every net of the routed netlist that the bench traced, reset included,
-are 0.370 (virus) and 0.227 (workload) in the tile and 0.557 and 0.358 in the top's own logic.
+are 0.370 (virus) and 0.227 (workload) in the tile and 0.552 and 0.352 in the top's own logic.
 
 Not checked
 -----------
 
 The ring's access latency and glitch power have not been measured. Both levels give SIGNOFF
-PASS in one ``make signoff`` from a clean checkout of commit ``54aa9e6``, with nothing on the
-pending list, and flat timing across both levels passes on its databases; that run's own check of
-the tiles' early derate failed (the top's SDCs set 0.857 where the rebuilt tile allows 0.8562), and
-the SDCs now set 0.856, with the top's timing checks passing on the same databases, but no clean
-run has been made with it (``runs/2026-12-26_clean_rebuild.rst``). The tile's drop hot spots along
-its east edge are known and a fix was measured on the tile alone; it is not in these views.
+PASS in one ``make signoff`` from a clean checkout of commit ``f261fac`` (release 1.0), with
+nothing on the pending list, and every own check of that run passes, flat timing across both
+levels included (run record of the release). The top's clock-pin slew at TT passes by 0.06 ps
+(59.943 ps against 60 ps, the ring clock at tile 7's ring reset pipe). The tile's remaining drop
+hot spots, the leaf buffers of its egress stages' clock gates, and the squares around the top's
+credit pool were not worked. The Liberty sessions of ``make handoff`` report unannotated drivers
+against sign-off's SPEF (536 in the tile's): those read in the rebuild before the release were
+the clock tree's dummy loads (``clkload*``, 490, whose outputs drive no net) and 46 ``fec_side``
+input bits that the tile does not read (sideband bits with no load); no driven net was among
+them.

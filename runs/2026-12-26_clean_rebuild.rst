@@ -207,7 +207,7 @@ placement,grid,parasitics,electrical,corners,slack,routing,power,ir,drc,lvs``) c
      - 25.22 mW
      - 25.24 mW
 
-The maps are ``images/llr_tile_ir_signoff.png`` (the clean rebuild) and
+The maps are ``images/llr_tile_ir_signoff_before.png`` (the clean rebuild; renamed when the release run drew its own) and
 ``images/llr_tile_ir_signoff_m5_centered.png`` (the experiment), VDD left and VSS right, 0 to 1% of
 0.7 V, west edge on the left. With the straps centred, the clock-tree cells hold 20 of the 50 worst
 VDD terminals (9 of 50 before): the leaf buffers of the clock gates are the next hot spots, and
