@@ -212,7 +212,7 @@ levels included (run record of the release). The top's clock-pin slew at TT pass
 (59.943 ps against 60 ps, the ring clock at tile 7's ring reset pipe). The tile's remaining drop
 hot spots, the leaf buffers of its egress stages' clock gates, and the squares around the top's
 credit pool were not worked. The Liberty sessions of ``make handoff`` report unannotated drivers
-against sign-off's SPEF (536 in the tile's): those read in the rebuild before the release were
-the clock tree's dummy loads (``clkload*``, 490, whose outputs drive no net) and 46 ``fec_side``
-input bits that the tile does not read (sideband bits with no load); no driven net was among
-them.
+against sign-off's SPEF (533 for the tile, 482 for the top): the tile's, read at TT on the
+release run's databases, are the clock tree's dummy loads (``clkload*``, 487, whose outputs drive
+no net) and 46 ``fec_side`` input bits that the tile does not read (sideband bits with no load),
+and no driven net is among them; the top's were not listed.

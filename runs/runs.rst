@@ -417,3 +417,25 @@ the last column.
      - 21,352
      - 4,353.6 (placed and routed)
      - ``2026-12-26_clean_rebuild.rst``
+   * - release (``f261fac``, release 1.0)
+     - tile
+     - ``make signoff`` from an empty ``build/``, M5 straps centred: routed, ECO with no change, whole sign-off run, SIGNOFF PASS; ``signoff run --release`` PASS
+     - +7.3 (sign-off, SS)
+     - 0
+     - +3.6 (sign-off, FF)
+     - --
+     - 0 router markers, no DRC marker
+     - 21,352
+     - 4,353.6 (placed and routed)
+     - ``2026-12-26_release.rst``
+   * - release (``f261fac``, release 1.0)
+     - top
+     - same run: routed, two ECO rounds, whole sign-off run, SIGNOFF PASS; own checks all pass (scan shift, reset, early derate, flat timing, Vt share, utilization, drop sweep, toggle rates)
+     - +5.5 (sign-off, SS)
+     - 0
+     - +1.9 (sign-off, FF)
+     - --
+     - 0 router markers, no DRC marker
+     - 16,571 own
+     - 6,069.9 (top's placed cells)
+     - ``2026-12-26_release.rst``

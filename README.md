@@ -14,82 +14,82 @@ pool shared across the ports, the register-ring controller and the reset synchro
 The routed tile (54.3 by 135.5 um, west edge on the left: horizontal wires in blue, vertical in
 red, M6 power straps in green) and the whole routed top (100.0 by 1,108.6 um, tile 0 at the north,
 at the scale its height allows: the tile column with the top's M7 pairs over it, and the spine on
-the right), both from the GDS of the clean rebuild of commit `54aa9e6`.
+the right), both from the GDS of the release run of commit `f261fac`.
 
 ## Status
 
-The figures below come from one `make signoff` from a fresh clone of commit `54aa9e6` with an
-empty `build/`, on this machine at the Makefile's 8 threads (00:53 to 05:22 UTC on
-2026-12-26, 4 h 29 min): both levels rebuilt from synthesis to GDS with every ECO stage, each level's whole
-sign-off run with `--record`, then the project's own checks. Its record is
-`runs/2026-12-26_clean_rebuild.rst`. A first attempt on `3529929` stopped in the tile's ECO
-(DRT-1231 on a pin that no change touched); `54aa9e6` routes nothing where nothing needs repair,
-and routes such a pin's net again.
+**Release 1.0 is commit `f261fac`.** Later commits change documentation and run records only.
+The figures below come from one `make signoff` from a fresh clone of `f261fac` with an empty
+`build/`, on this machine at the Makefile's 8 threads (06:47 to 11:27 UTC on 2026-12-26, 4 h 39 min,
+exit 0): both levels rebuilt from synthesis to GDS with every ECO stage, each level's whole sign-off run
+with `--record`, then the project's own checks. Its record is `runs/2026-12-26_release.rst`.
 
 - `llr_tile` gives **SIGNOFF PASS** (26 checks; `lock` is not applicable in a clone without the
-  locked copy): setup +2.9 ps at SS, hold +9.4 ps at FF, 25.22 mW under the power virus, drop
-  0.61% VDD and 0.67% VSS. Its ECO stage found nothing to repair.
-- `llr_top` gives **SIGNOFF PASS** (28 checks, nothing pending): setup +6.6 ps at SS, hold
-  +2.3 ps at FF, port skew 30.3 ps, clock-pin slew at most 54.9 ps at TT, DRC, LVS and routing
-  clean, 250.90 mW under the power virus (the top's own cells 49.12 mW), drop 0.88% VDD and 0.75% VSS,
-  58,750 placed cells.
-- Own checks of that run: scan shift passes at both levels (8 chains each), the four-state reset
-  simulation passes, toggle rates were taken (table), the drop sweep passes (2.03% VDD and 1.85% VSS at the worst offset, margin
-  0.97% against the model's 0.13% disagreement; 1.46% and 1.37% at the real positions).
-  **`tile_early_derate` failed**: the rebuilt tile's shortest clock-to-output path is 0.9013 of its
-  longest (`egr_out_data[462]`, SS), so the top's SDCs may derate the tiles' early arcs by at most
-  0.95 x 0.9013 = 0.8562, and they set 0.857. `make signoff` therefore ended with a failure, and the
-  recipe's later own checks (flat timing, Vt share, utilization) were run by hand on the same
-  databases (results in the record). Commit `16f6118` sets 0.856; the top's timing checks on the
-  same databases with it pass unchanged (+6.58 ps setup, +2.32 ps hold).
-- Release 1.0 is not named: the clean run of `54aa9e6` did not pass every own check, and the clean
-  `make signoff` of the commit with the derate fixed has not been run. `signoff run --release` was
-  last run (PASS at both levels) on the databases of record before this rebuild (commit `858798c`).
-- Static drop hot spots (the IR report is in the record): the tile's worst terminals lie on its
-  east edge, where the last M5 strap pair ends 2.96 um short of the core's edge. A tile run with the
-  M5 pattern centred (offset 1.66 um) read 0.44% VDD and 0.48% VSS in place of 0.61% and 0.67%,
-  with setup +7.3 ps and hold +3.6 ps on that database and DRC, LVS and routing clean; it is an
-  experiment, not taken through the top, and the release candidate keeps the old offset. The next
-  hot spots, the clock gates' leaf buffers, were not spread.
-- `make handoff` was run from the rebuild's databases in the rebuild's folder (106 files,
-  620.3 MB); its views carry the release candidate's SDCs (derate 0.857).
-- Open: a clean `make signoff` of the fixed commit and release 1.0; the centred M5 straps through
-  both levels; the top's hold repair still puts in about 18,000 buffers after the tree (an
-  earlier tile clock-tap target was not tried). RTL freeze stands at `bcb7ec0`.
+  locked copy): setup +7.3 ps at SS, hold +3.6 ps at FF, 25.24 mW under the power virus, drop
+  0.44% VDD and 0.48% VSS. Its ECO stage found nothing to repair.
+- `llr_top` gives **SIGNOFF PASS** (28 checks, nothing pending): setup +5.5 ps at SS, hold
+  +1.9 ps at FF, port skew 25.5 ps, clock-pin slew at most 59.94 ps at TT, DRC, LVS and routing
+  clean, 249.81 mW under the power virus (the top's own cells 47.90 mW), drop 0.88% VDD and 0.75%
+  VSS, 55,750 placed cells.
+- Own checks of that run: all pass. Scan shift at both levels on the final netlists (8
+  chains each), the four-state reset simulation, the tiles' early derate (0.84 against at most
+  0.8523 from the tile's ratios), flat timing (setup +5.50 ps, hold +1.01 ps, flat and
+  hierarchical within 5.22 ps), Vt share (0% SLVT), utilization, the drop sweep (2.05% VDD and
+  1.79% VSS at the worst offset, margin 0.95% against the model's 0.20% disagreement; 1.30% and
+  1.15% at the real positions), and the toggle rates were taken (table).
+- `signoff run --release` on the release run's databases, from the workspace (where `lock`
+  applies): the tile gives **SIGNOFF PASS** with the release bars (28 checks, `lock` and `record` included). The top's first such run (10:34 to 11:42)
+  gave SIGNOFF FAIL on `record` alone (29 checks passed): the workspace's `runs/signoff.csv` then
+  still held the rebuild's rows (cell area 6,280.8 um2 against the release's 6,069.9), and the
+  release run's rows were committed after it. A second run of the top with the release's rows was
+  started and had not ended when this was written.
+- `make handoff` from the release run's databases: exit 0, 106 files, 587 MB, its views from the
+  release's SDCs (derate 0.84); its copies of the documents are those of `f261fac`.
+- What the release changed against the clean rebuild of `54aa9e6`: the tile's M5 straps are
+  centred on its core, which cleared the drop hot spot along its east edge (0.61% to 0.44% VDD,
+  0.67% to 0.48% VSS, maps before and after in the record); the top's SDCs derate the tiles' early
+  data arcs by 0.84, below what each rebuilt tile allowed (0.8562 and 0.8523), where 0.857 had
+  failed `tile_early_derate` on the rebuild.
+- Open and weak points: the clock-pin slew at TT passes by 0.06 ps (59.943 ps against 60 ps, the
+  ring clock at tile 7's ring reset pipe); the tile's next drop hot spots, the leaf buffers of the
+  egress stages' clock gates, were not spread, and no strap was added around the top's credit
+  pool; the top's netlist holds 18,486 hold buffers (21,476 in the rebuild; an earlier tile
+  clock-tap target was not tried); the top's scan-shift simulation takes about 20 minutes. RTL
+  freeze stands at `bcb7ec0`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput per port | at least 544 Gb/s | 544.0 Gb/s | bench `+test=workload` |
+| sustained throughput per port | at least 544 Gb/s | 544.0 Gb/s | bench `+test=workload`, release run |
 | acknowledgment or replay after a flit's last word | at most 6 cycles | 5 (edge 5), every flit | bench assertion, all runs |
 | egress bus port to port | exactly 2 cycles | 2, every word | bench assertion, all runs |
-| setup at SS, 0.63 V, 100 C, 5% OCV, tile | slack at least 0 | +2.9 ps | clean rebuild of `54aa9e6`, sign-off |
-| hold at SS and FF, tile | slack at least 0 | +9.4 ps (FF) | clean rebuild of `54aa9e6`, sign-off |
-| setup and hold, top | slack at least 0 | setup +6.6 ps (SS), hold +2.3 ps (FF) | clean rebuild of `54aa9e6`, sign-off |
-| tile outline | 1 : 2.5, 52%; die area at most 7,356 um2 | 54.27 x 135.54 um, 7,355.8 um2 | clean rebuild of `54aa9e6` |
-| tile cells | planned 21,000 | 21,352 synthesized (`VC_COUNT` 6) | clean rebuild of `54aa9e6` |
-| top cells | planned 16,000 | 16,571 synthesized, own logic | clean rebuild of `54aa9e6` |
-| top die | west channel, tile column, spine | 100.008 x 1,108.62 um: west channel 8.64 um, channels between tiles 2.70 um, spine 37.10 um | clean rebuild of `54aa9e6` |
-| SLVT share, each level | at most 35% of cells | 0% at both levels (tile 25.2% LVT, top 13.2% LVT) | `scripts/vt_share.py`, clean rebuild of `54aa9e6` (by hand, see Status) |
-| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | top M2 to M7, no router marker, no DRC marker | clean rebuild of `54aa9e6` |
-| scan shift through every chain | pattern out after the chain length | tile and top, 8 chains each pass (core chains 6,560 to 6,569 flip-flops, ring chain 1,412) | `make scan-shift`, clean rebuild of `54aa9e6` |
-| no unknown control output after reset | four-state simulation | passes | `make reset-sim`, clean rebuild of `54aa9e6` |
-| static IR drop, each level's share at the power-virus run's power | at most 1.25% per rail | tile 0.61% VDD, 0.67% VSS; top 0.88% VDD, 0.75% VSS | clean rebuild of `54aa9e6`, sign-off |
-| static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | 2.03% VDD (top 1.56%, tile 0.47%), 1.85% VSS, margin 0.97% against the model's 0.13% disagreement with OpenROAD; 1.46% and 1.37% at the eight real positions | `make drop-sweep`, clean rebuild of `54aa9e6`, top at 49.12 mW |
-| power-virus and workload toggle rates | recorded side by side | tile 0.370 and 0.227 toggles a net a cycle, 25.22 and 18.31 mW; top's own cells 0.557 and 0.358, 49.25 and 32.28 mW | `make toggle-rates`, clean rebuild of `54aa9e6` |
-| mutants | 26 of 30, 14 of 20 control | tile 28 and 18, top 29 and 17 | sign-off, clean rebuild of `54aa9e6` |
-| port skew, top | at most 47.1 ps | 30.3 ps (FF; 26.8 ps at SS); clock-pin slew at most 54.9 ps at TT against 60 ps | clean rebuild of `54aa9e6`, sign-off |
-| coverage, lines and branches | 90% | tile 100% and 99.3%, top 100% and 98.9% | clean rebuild of `54aa9e6`, sign-off |
-| flat timing across both levels | slack at least 0 | setup +6.58 ps (SS), hold +2.32 ps (FF); flat and hierarchical within 1.40 ps on every listed endpoint, hierarchical at most 0.85 ps better | `scripts/flat_timing.py`, clean rebuild of `54aa9e6` (by hand, see Status) |
-| sign-off at both levels | SIGNOFF PASS | **tile PASS (26 checks), top PASS (28 checks)**; `lock` not applicable in the clone | clean rebuild of `54aa9e6` |
+| setup at SS, 0.63 V, 100 C, 5% OCV, tile | slack at least 0 | +7.3 ps | release run, sign-off |
+| hold at SS and FF, tile | slack at least 0 | +3.6 ps (FF) | release run, sign-off |
+| setup and hold, top | slack at least 0 | setup +5.5 ps (SS), hold +1.9 ps (FF) | release run, sign-off |
+| tile outline | 1 : 2.5, 52%; die area at most 7,356 um2 | 54.27 x 135.54 um, 7,355.8 um2 | release run |
+| tile cells | planned 21,000 | 21,352 synthesized (`VC_COUNT` 6) | release run |
+| top cells | planned 16,000 | 16,571 synthesized, own logic | release run |
+| top die | west channel, tile column, spine | 100.008 x 1,108.62 um: west channel 8.64 um, channels between tiles 2.70 um, spine 37.10 um | release run |
+| SLVT share, each level | at most 35% of cells | 0% at both levels (tile 25.2% LVT, top 13.9% LVT) | `scripts/vt_share.py`, release run |
+| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | top M2 to M7, no router marker, no DRC marker | release run |
+| scan shift through every chain | pattern out after the chain length | tile and top, 8 chains each pass (core chains 6,560 to 6,569 flip-flops, ring chain 1,412) | `make scan-shift`, release run |
+| no unknown control output after reset | four-state simulation | passes (1,001 core and 236 ring cycles) | `make reset-sim`, release run |
+| static IR drop, each level's share at the power-virus run's power | at most 1.25% per rail | tile 0.44% VDD, 0.48% VSS; top 0.88% VDD, 0.75% VSS | release run, sign-off |
+| static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | 2.05% VDD (top 1.52%, tile 0.52%), 1.79% VSS, margin 0.95% against the model's 0.20% disagreement with OpenROAD; 1.30% and 1.15% at the eight real positions | `make drop-sweep`, release run, top at 47.90 mW |
+| power-virus and workload toggle rates | recorded side by side | tile 0.370 and 0.227 toggles a net a cycle, 25.24 and 18.31 mW; top's own cells 0.552 and 0.352, 48.02 and 31.42 mW; block 249.81 and 177.9 mW | `make toggle-rates`, release run |
+| mutants | 26 of 30, 14 of 20 control | tile 28 and 18, top 29 and 17 | release run, sign-off |
+| port skew, top | at most 47.1 ps | 25.5 ps (FF; 24.8 ps at SS); clock-pin slew at most 59.94 ps at TT against 60 ps | release run, sign-off |
+| coverage, lines and branches | 90% | tile 100% and 99.3%, top 100% and 98.9% | release run, sign-off |
+| flat timing across both levels | slack at least 0 | setup +5.50 ps (SS), hold +1.01 ps (FF); flat and hierarchical within 5.22 ps on every listed endpoint, hierarchical at most 1.50 ps better | `scripts/flat_timing.py`, release run |
+| sign-off at both levels | SIGNOFF PASS | **tile PASS (26 checks), top PASS (28 checks)**; `lock` not applicable in the clone; `--release`: tile PASS, top FAIL on `record` alone (see Status) | release run |
 
 The drop maps before and after the outline change are `runs/images/llr_tile_drop_before_after.png`
 (worst offset, 84 um die above and 100 um die below, VDD left and VSS right, 0 to 3% of 0.7 V,
-from the closure record). The clean rebuild's maps are `runs/images/llr_tile_drop_worst_offset.png`
+from the closure record). The release run's maps are `runs/images/llr_tile_drop_worst_offset.png`
 and `llr_tile_drop_positions.png` (drop sweep), `llr_tile_ir_signoff.png` and
-`llr_top_ir_signoff.png` (each level's sign-off drop, 0 to 1%, by `scripts/ir_maps.py`), and
-`llr_tile_ir_signoff_m5_centered.png` (the tile with its M5 straps centred, an experiment). The
-top's routed wires around the credit pool are `runs/images/llr_top_routed_pool.png` (y = 480 to
-630 um, clean rebuild).
+`llr_top_ir_signoff.png` (each level's sign-off drop, 0 to 1%, by `scripts/ir_maps.py`);
+`llr_tile_ir_signoff_before.png` is the tile's sign-off drop before its M5 straps were centred
+(clean rebuild of `54aa9e6`). The top's routed wires around the credit pool are
+`runs/images/llr_top_routed_pool.png` (y = 480 to 630 um, release run).
 
 ## Layout of the repository
 
@@ -122,7 +122,7 @@ OpenROAD, Verilator, Icarus Verilog, Python 3.11, and for `make model` the Debia
 | `make tile-place`, `make top-place` | a level through global placement |
 | `make tile`, `make top` | a level to GDS, with its scripted ECO stages |
 | `make tile-eco-timing` | the tile's ECO on its routed database: hold, slew and setup repair on sign-off's parasitics at the SDC as it stands, port nets kept, then GDS (views with `make tile-views`) |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs with `--record` (the tile's beside the top's flow), then the project's own checks two at a time; run end to end on `54aa9e6` in 4 h 29 min |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs with `--record` (the tile's beside the top's flow), then the project's own checks two at a time; run end to end on `f261fac` (release 1.0) in 4 h 39 min |
 | `python3 scripts/ir_maps.py` | each level's sign-off drop map and its hot spots, from `build/signoff/*/ir` |
 | `make top-eco`, `make top-eco-timing` | the scripted ECO stages of `make top` on the routed top: port net names and supplies, then hold, slew and setup repair on sign-off's parasitics in two rounds (the second, `make top-eco-timing-2`, on the first one's result), with repeaters on the tiles' tied outputs and local buffers for far clock pins |
 | `make port-budgets` | the tile's port budgets that the top leaves, read on the top's placed database |
