@@ -260,7 +260,9 @@ the workspace, where ``lock`` applies, each with its own ``--out``:
   run's own ``--record`` rows were written in its clone and committed afterwards. Every other
   check, ``lock`` included, passed with the release bars.
 - A second ``llr_top`` run with the release's rows in ``runs/signoff.csv`` started at 11:43
-  (14 cores) and had not ended when this record was written.
+  (14 cores) and had not ended at 12:41, when this record was written; 27 checks had passed and
+  none had failed. A clean-clone run of ``.ci/run`` with an empty HOME on ``f52078e`` passed
+  (11:44 to 12:24).
 
 ``make handoff`` ran in the release run's folder from its databases (11:27 to 11:43, 15 min, exit
 0): 106 files, 587 MB, with the ring register map; its views are written from the release's SDCs
