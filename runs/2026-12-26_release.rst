@@ -260,7 +260,7 @@ the workspace, where ``lock`` applies, each with its own ``--out``:
   run's own ``--record`` rows were written in its clone and committed afterwards. Every other
   check, ``lock`` included, passed with the release bars.
 - A second ``llr_top`` run with the release's rows in ``runs/signoff.csv`` started at 11:43
-  (14 cores) and had not ended at 12:41, when this record was written; 27 checks had passed and
+  (14 cores) and had not ended at 12:41, when this record was written; 21 checks had passed and
   none had failed. A clean-clone run of ``.ci/run`` with an empty HOME on ``f52078e`` passed
   (11:44 to 12:24).
 

@@ -42,7 +42,7 @@ with `--record`, then the project's own checks. Its record is `runs/2026-12-26_r
   gave SIGNOFF FAIL on `record` alone (29 checks passed): the workspace's `runs/signoff.csv` then
   still held the rebuild's rows (cell area 6,280.8 um2 against the release's 6,069.9), and the
   release run's rows were committed after it. A second run of the top with the release's rows was
-  started at 11:43 and had not ended at 12:41, when this was written (27 checks passed by then,
+  started at 11:43 and had not ended at 12:41, when this was written (21 checks passed by then,
   none failed); `signoff run --release` of the top is therefore not shown to pass.
 - `make handoff` from the release run's databases: exit 0, 106 files, 587 MB, its views from the
   release's SDCs (derate 0.84); its copies of the documents are those of `f261fac`.
