@@ -79,6 +79,7 @@ export MAX_ROUTING_LAYER = M6
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
+export CLOCK_SNAP_TCL = $(COMMON_FLOW_DIR)/clock_snap.tcl
 # Hold is repaired 12 ps past zero at both corners: the routed tile gives back about 4 ps of
 # it, and flat timing across the top reads hold inside a tile a few ps worse than the tile alone.
 export HOLD_SLACK_MARGIN = 12

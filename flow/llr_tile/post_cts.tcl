@@ -2,6 +2,11 @@
 # timing repair that the flow skipped after the tree runs on those budgets.
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC_FILE)
+
+# clock cells under the M5 pairs, for the drop (clock_snap.tcl), before the repair sees the tree
+source $::env(CLOCK_SNAP_TCL)
+clock_snap_to_straps
+detailed_placement
 estimate_parasitics -placement
 
 # The platform bars every *xp* cell, the HB delay cells among them. Port inputs and scan hops

@@ -119,6 +119,9 @@ export CLOCK_TAP_LATE_PCT = 6.5
 # port registers of each leaf branch within 15 ps of the mean at the slow corner (clock_match.tcl), against a port
 # skew limit of 47 ps; the buffer by sink count: BUFx4 up to 8, BUFx8 up to 24, BUFx12 above
 export CLOCK_MATCH_CELLS = 8 BUFx4_ASAP7_75t_L 24 BUFx8_ASAP7_75t_L 100000 BUFx12_ASAP7_75t_L
+# register clock pins more than this many um from their net's driver get a buffer of their own (clock_reach.tcl)
+export CLOCK_REACH = 45
+export CLOCK_REACH_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_MATCH_BAND = 15
 export CLOCK_MATCH_SKIP_PORTS = scan_en core_rst_n ring_rst_n
 export CLOCK_MATCH_ROUNDS = 6

@@ -77,12 +77,15 @@ set m7_offset [expr {$west_center - $m7_width - $m7_spacing / 2.0}]
 
 # Over the tile column a second set of M7 pairs lies halfway between those. At the worst bump offset on the 100 um
 # die they take a tile cell's VDD drop from 2.62% to 2.23% (drop sweep on the placed top); the top's own wires use
-# about 1% of M7's tracks over the tiles.
+# about 1% of M7's tracks over the tiles. The second set goes on over the spine, whose credit pool was the top's own
+# hot spot: with the release's cells and power, the pool's worst terminal fell from 0.548% to 0.461% VDD and from
+# 0.575% to 0.468% VSS (hot-spot record of 2026-12-26); the whole top routed 1.1% of M7's tracks in that release.
 set m7_extra_first ""
 set m7_extra_count 0
 for {set index 0} {$index < round($m7_span / $m7_pitch)} {incr index} {
   set center [expr {$west_center + ($index + 0.5) * $m7_pitch}]
-  if {$center * $dbu > $column_west + 2 * $dbu && $center * $dbu < $column_east - 2 * $dbu} {
+  if {($center * $dbu > $column_west + 2 * $dbu && $center * $dbu < $column_east - 2 * $dbu)
+      || $center * $dbu > $column_east + 2 * $dbu} {
     if {$m7_extra_first eq ""} {
       set m7_extra_first [expr {$center - $m7_width - $m7_spacing / 2.0}]
     }

@@ -2,6 +2,7 @@
 # the flow skipped after the tree runs on those budgets.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
+source $::env(TOP_FLOW_DIR)/clock_reach.tcl
 source $::env(TOP_FLOW_DIR)/clock_match.tcl
 estimate_parasitics -placement
 source $::env(TOP_FLOW_DIR)/tile_clock_taps.tcl
