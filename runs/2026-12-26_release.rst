@@ -260,9 +260,15 @@ the workspace, where ``lock`` applies, each with its own ``--out``:
   run's own ``--record`` rows were written in its clone and committed afterwards. Every other
   check, ``lock`` included, passed with the release bars.
 - A second ``llr_top`` run with the release's rows in ``runs/signoff.csv`` started at 11:43
-  (14 cores) and had not ended at 12:41, when this record was written; 21 checks had passed and
-  none had failed. A clean-clone run of ``.ci/run`` with an empty HOME on ``f52078e`` passed
-  (11:44 to 12:24).
+  (14 cores) beside a clean-clone run of ``.ci/run`` and ended at 12:45 with SIGNOFF FAIL: 28
+  checks passed, ``record`` included, and two could not finish: ``coverage`` (Verilator killed,
+  signal 9) and ``routing`` (openroad exited with -9), both killed by the kernel for memory. The
+  CI run beside it (empty HOME, ``f52078e``) passed (11:44 to 12:24).
+- A third ``llr_top`` run, from ``5fcba9b`` (documents and records only after ``f261fac``), on
+  6 cores from 13:27 to 14:28, beside the first hour of the candidate's ``make signoff`` (8
+  threads; ``2026-12-26_hot_spots.rst``): **SIGNOFF PASS**, 30 checks, ``lock`` and ``record``
+  included, with the release's figures (setup +5.5 ps, hold +1.9 ps, 249.81 mW, cell area
+  6,069.9 um2).
 
 ``make handoff`` ran in the release run's folder from its databases (11:27 to 11:43, 15 min, exit
 0): 106 files, 587 MB, with the ring register map; its views are written from the release's SDCs

@@ -430,7 +430,7 @@ the last column.
      - ``2026-12-26_release.rst``
    * - release (``f261fac``, release 1.0)
      - top
-     - same run: routed, two ECO rounds, whole sign-off run, SIGNOFF PASS; own checks all pass (scan shift, reset, early derate, flat timing, Vt share, utilization, drop sweep, toggle rates)
+     - same run: routed, two ECO rounds, whole sign-off run, SIGNOFF PASS; own checks all pass (scan shift, reset, early derate, flat timing, Vt share, utilization, drop sweep, toggle rates); ``signoff run --release`` PASS (third run)
      - +5.5 (sign-off, SS)
      - 0
      - +1.9 (sign-off, FF)
@@ -439,3 +439,14 @@ the last column.
      - 16,571 own
      - 6,069.9 (top's placed cells)
      - ``2026-12-26_release.rst``
+   * - hot-spot probes
+     - both
+     - release 1.0's routed databases, cells moved or grid rebuilt without routing, sign-off's drop scripts at the same power: tile clock cells on the M5 pairs, top M7 pairs over the spine
+     - --
+     - --
+     - --
+     - --
+     - not routed
+     - --
+     - --
+     - ``2026-12-26_hot_spots.rst``

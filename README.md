@@ -18,8 +18,11 @@ the right), both from the GDS of the release run of commit `f261fac`.
 
 ## Status
 
-**Release 1.0 is commit `f261fac`.** Later commits change documentation and run records only.
-The figures below come from one `make signoff` from a fresh clone of `f261fac` with an empty
+**Release 1.0 is commit `f261fac`.** The commits after it up to `5fcba9b` change documentation
+and run records only. Commit `3633483` is the candidate for release 1.1, which changes the flow
+to clear the drop hot spots that release 1.0 left and to widen its clock-pin slew margin (below,
+"Candidate for release 1.1"); until its own `make signoff` is recorded here, release 1.0 is the
+signed-off design and every figure in this README is release 1.0's. The figures below come from one `make signoff` from a fresh clone of `f261fac` with an empty
 `build/`, on this machine at the Makefile's 8 threads (06:47 to 11:27 UTC on 2026-12-26, 4 h 39 min,
 exit 0): both levels rebuilt from synthesis to GDS with every ECO stage, each level's whole sign-off run
 with `--record`, then the project's own checks. Its record is `runs/2026-12-26_release.rst`.
@@ -38,12 +41,12 @@ with `--record`, then the project's own checks. Its record is `runs/2026-12-26_r
   1.79% VSS at the worst offset, margin 0.95% against the model's 0.20% disagreement; 1.30% and
   1.15% at the real positions), and the toggle rates were taken (table).
 - `signoff run --release` on the release run's databases, from the workspace (where `lock`
-  applies): the tile gives **SIGNOFF PASS** with the release bars (28 checks, `lock` and `record` included). The top's first such run (10:34 to 11:42)
-  gave SIGNOFF FAIL on `record` alone (29 checks passed): the workspace's `runs/signoff.csv` then
-  still held the rebuild's rows (cell area 6,280.8 um2 against the release's 6,069.9), and the
-  release run's rows were committed after it. A second run of the top with the release's rows was
-  started at 11:43 and had not ended at 12:41, when this was written (21 checks passed by then,
-  none failed); `signoff run --release` of the top is therefore not shown to pass.
+  applies): **SIGNOFF PASS at both levels**. The tile: 28 checks, `lock` and `record` included.
+  The top: 30 checks, `lock` and `record` included, in its third such run (13:27 to 14:28 UTC on
+  2026-12-26, 6 cores, beside the first hour of the candidate's `make signoff` below). Of the two
+  runs before it, the first gave SIGNOFF FAIL on `record` alone (the workspace's `runs/signoff.csv`
+  still held the clean rebuild's rows) and the second could not finish two checks (coverage and
+  routing killed for memory by a CI run beside it); both are in the release record.
 - `make handoff` from the release run's databases: exit 0, 106 files, 587 MB, its views from the
   release's SDCs (derate 0.84); its copies of the documents are those of `f261fac`.
 - What the release changed against the clean rebuild of `54aa9e6`: the tile's M5 straps are
@@ -51,12 +54,29 @@ with `--record`, then the project's own checks. Its record is `runs/2026-12-26_r
   0.67% to 0.48% VSS, maps before and after in the record); the top's SDCs derate the tiles' early
   data arcs by 0.84, below what each rebuilt tile allowed (0.8562 and 0.8523), where 0.857 had
   failed `tile_early_derate` on the rebuild.
-- Open and weak points: the clock-pin slew at TT passes by 0.06 ps (59.943 ps against 60 ps, the
-  ring clock at tile 7's ring reset pipe); the tile's next drop hot spots, the leaf buffers of the
-  egress stages' clock gates, were not spread, and no strap was added around the top's credit
-  pool; the top's netlist holds 18,486 hold buffers (21,476 in the rebuild; an earlier tile
-  clock-tap target was not tried); the top's scan-shift simulation takes about 20 minutes. RTL
-  freeze stands at `bcb7ec0`.
+- Open and weak points of release 1.0: the clock-pin slew at TT passes by 0.06 ps (59.943 ps
+  against 60 ps, the ring clock at tile 7's ring reset pipe); the tile's next drop hot spots, the
+  clock-tree cells of the egress stages' clock gates, and the squares around the top's credit pool
+  stand out on the drop maps (both within the limits); the top's netlist holds 18,486 hold
+  buffers (21,476 in the rebuild; an earlier tile clock-tap target was not tried); the top's
+  scan-shift simulation takes about 20 minutes. RTL freeze stands at `bcb7ec0`.
+
+### Candidate for release 1.1
+
+Commit `3633483` changes the flow, not the RTL, at three points read off release 1.0's maps and
+reports (`runs/2026-12-26_hot_spots.rst`, with probes on the release databases at the same power):
+
+- the tile's clock cells (tree buffers, clock gates, dummy loads) stand on the centres of the M5
+  strap pairs (`flow/common/clock_snap.tcl`): probe 0.436% to 0.350% VDD and 0.482% to 0.374% VSS,
+  clock-tree cells among the 50 worst terminals 20 to 0 (VDD);
+- the top's second set of M7 pairs goes on over the spine's west half (`flow/llr_top/pdn.tcl`):
+  probe on the pool's worst terminal 0.548% to 0.461% VDD and 0.575% to 0.468% VSS;
+- register clock pins more than 45 um from their net's driver get a BUFx4 of their own after the
+  tree (`flow/llr_top/clock_reach.tcl`), for the release's 70 um leaf wire to tile 7's ring reset
+  pipe.
+
+Its `make signoff` from a fresh clone with an empty `build/` started at 13:45 UTC on 2026-12-26;
+the tile's part has finished (see the run table for what is known).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -81,7 +101,7 @@ with `--record`, then the project's own checks. Its record is `runs/2026-12-26_r
 | port skew, top | at most 47.1 ps | 25.5 ps (FF; 24.8 ps at SS); clock-pin slew at most 59.94 ps at TT against 60 ps | release run, sign-off |
 | coverage, lines and branches | 90% | tile 100% and 99.3%, top 100% and 98.9% | release run, sign-off |
 | flat timing across both levels | slack at least 0 | setup +5.50 ps (SS), hold +1.01 ps (FF); flat and hierarchical within 5.22 ps on every listed endpoint, hierarchical at most 1.50 ps better | `scripts/flat_timing.py`, release run |
-| sign-off at both levels | SIGNOFF PASS | **tile PASS (26 checks), top PASS (28 checks)**; `lock` not applicable in the clone; `--release`: tile PASS, top FAIL on `record` alone (see Status) | release run |
+| sign-off at both levels | SIGNOFF PASS | **tile PASS (26 checks), top PASS (28 checks)**; `lock` not applicable in the clone; `--release`: tile PASS (28 checks), top PASS (30 checks) | release run |
 
 The drop maps before and after the outline change are `runs/images/llr_tile_drop_before_after.png`
 (worst offset, 84 um die above and 100 um die below, VDD left and VSS right, 0 to 3% of 0.7 V,
