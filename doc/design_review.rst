@@ -333,3 +333,23 @@ the same way and add rows here.
        leaves the wire); clock pins that the tree hung at the far end of a leaf get a local
        clock buffer in the ECO.
      - sign-off's electrical and clocks checks on the top after the ECO
+   * - 34
+     - Found in release 1.0's sign-off run. The ECO's local clock buffers start at 65 ps of edge
+       at the slowest corner, and a ring-clock leaf that also drove tile 7's ring reset pipe
+       70 um away read 59.943 ps at TT against 60 ps: a rebuilt top could cross the limit.
+     - medium
+     - Register clock pins more than 45 um from their net's driver get a buffer of their own
+       right after the tree, before clock matching (``flow/llr_top/clock_reach.tcl``); the ECO's
+       buffers stay as a second net.
+     - sign-off's clocks check on the top of the candidate for release 1.1
+   * - 35
+     - Found on release 1.0's drop maps. Between the tile's M5 pairs, 5.4 um apart, the clock
+       tree's cells, which switch twice a cycle, held 20 of the 50 worst VDD terminals (0.436%
+       against 0.367% at the 99.9th percentile); at the top the credit pool lay in a 9.6 um gap
+       between M7 pairs (its worst terminal 0.575% VSS against 0.460% at the 99.9th percentile
+       of the top's own cells).
+     - low
+     - The tile's clock cells stand on the M5 pairs' centres (``flow/common/clock_snap.tcl``), and
+       the top's second set of M7 pairs goes on over the spine's west half; both within the
+       1.25% share before and after.
+     - the hot-spot probes record and the drop maps of the candidate for release 1.1

@@ -265,8 +265,9 @@ the workspace, where ``lock`` applies, each with its own ``--out``:
   signal 9) and ``routing`` (openroad exited with -9), both killed by the kernel for memory. The
   CI run beside it (empty HOME, ``f52078e``) passed (11:44 to 12:24).
 - A third ``llr_top`` run, from ``5fcba9b`` (documents and records only after ``f261fac``), on
-  6 cores from 13:27 to 14:28, beside the first hour of the candidate's ``make signoff`` (8
-  threads; ``2026-12-26_hot_spots.rst``): **SIGNOFF PASS**, 30 checks, ``lock`` and ``record``
+  6 cores from 13:27 to 14:28, beside the drop probes of ``2026-12-26_hot_spots.rst`` (up to
+  four single-threaded drop solutions at a time) and, from 13:45, the first hour of the
+  candidate's ``make signoff`` (8 threads): **SIGNOFF PASS**, 30 checks, ``lock`` and ``record``
   included, with the release's figures (setup +5.5 ps, hold +1.9 ps, 249.81 mW, cell area
   6,069.9 um2).
 

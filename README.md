@@ -43,7 +43,8 @@ with `--record`, then the project's own checks. Its record is `runs/2026-12-26_r
 - `signoff run --release` on the release run's databases, from the workspace (where `lock`
   applies): **SIGNOFF PASS at both levels**. The tile: 28 checks, `lock` and `record` included.
   The top: 30 checks, `lock` and `record` included, in its third such run (13:27 to 14:28 UTC on
-  2026-12-26, 6 cores, beside the first hour of the candidate's `make signoff` below). Of the two
+  2026-12-26, 6 cores, beside the drop probes and the first hour of the candidate's `make signoff`
+  below). Of the two
   runs before it, the first gave SIGNOFF FAIL on `record` alone (the workspace's `runs/signoff.csv`
   still held the clean rebuild's rows) and the second could not finish two checks (coverage and
   routing killed for memory by a CI run beside it); both are in the release record.
@@ -75,8 +76,12 @@ reports (`runs/2026-12-26_hot_spots.rst`, with probes on the release databases a
   tree (`flow/llr_top/clock_reach.tcl`), for the release's 70 um leaf wire to tile 7's ring reset
   pipe.
 
-Its `make signoff` from a fresh clone with an empty `build/` started at 13:45 UTC on 2026-12-26;
-the tile's part has finished (see the run table for what is known).
+Its `make signoff` from a fresh clone with an empty `build/` started at 13:45 UTC on 2026-12-26
+(record: `runs/2026-12-26_release_1_1.rst`). The tile's part has finished: **SIGNOFF PASS** (27
+checks), setup +6.4 ps at SS, hold +6.3 ps at FF, drop **0.33% VDD and 0.35% VSS** (release 1.0:
+0.44% and 0.48%), 25.34 mW, no clock cell among its eight worst terminals, and `signoff run
+--release` on its databases PASS (28 checks). The top's part had not ended when this was
+written.
 
 | target | specification | measured | run |
 |---|---|---|---|
