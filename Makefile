@@ -158,6 +158,10 @@ top-eco-timing:
 # outputs are buffered already. This round sources the flow's SDC again (ECO_SDC), so that the port budgets count
 # from the registers' mean arrival on the tree as it now stands, as sign-off's do: with the flow's copy of the SDC
 # from before routing, the ECO read that setup path at +4.9 ps.
+# Its hold margin is 4 ps: with 2 ps the candidate for release 1.1 (3633483) came out at +0.18 ps of hold at FF in
+# sign-off and -0.32 ps in flat timing, on an egr_in_data path into tile 5 whose view reads 0.5 ps better than the
+# tile's own registers do. On that run's database before this round, 4 ps took 16 hold buffers in place of 6; routed,
+# sign-off read setup +9.1 ps and hold +2.27 ps, and flat timing hold +1.79 ps at FF (release 1.1 candidate record).
 ECO_PARASITICS_2 := build/signoff/top_eco_parasitics_2
 top-eco-timing-2:
 	cp $(TOP_RESULTS)/6_3_eco_timing.odb $(TOP_RESULTS)/6_final.odb
@@ -165,7 +169,7 @@ top-eco-timing-2:
 	  --out $(ECO_PARASITICS_2)
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing_2 \
 	  ECO_INPUT_ODB=6_3_eco_timing.odb ECO_SDC=$(ROOT)/flow/llr_top/flow.sdc \
-	  ECO_SPEF_DIR=$(ROOT)/$(ECO_PARASITICS_2)/parasitics ECO_HOLD_MARGIN=2 \
+	  ECO_SPEF_DIR=$(ROOT)/$(ECO_PARASITICS_2)/parasitics ECO_HOLD_MARGIN=4 \
 	  ECO_SETUP_MARGIN=3 ECO_MAX_SLEW=320 ECO_ALLOW_CONGESTION=1 \
 	  ECO_CLOCK_SLEW=65 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
 	  ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_HOLD_STEPS=4 ECO_HOLD_SETUP_GUARD=30

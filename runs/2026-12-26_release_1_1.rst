@@ -64,7 +64,113 @@ PASS**, 28 checks, ``lock`` and ``record`` included.
 The top
 -------
 
-The top's flow started at 14:23 on the candidate tile's views. Its clock reach step put 4 BUFx4
-on 5 register clock pins (two of them tile 7's ring reset pipe), clock matching 51 buffers, and
-the repair after the tree 15,693 hold buffers. The top's part of the run had not ended when
-this section was last written.
+The top's flow ran from 14:23 to 16:38 on the candidate tile's views. Its clock reach step put 4
+BUFx4 on 5 register clock pins (two of them tile 7's ring reset pipe), clock matching 51 buffers,
+and the repair after the tree 15,693 hold buffers. The first ECO round read setup -36.0 ps and
+hold -23.2 ps on sign-off's parasitics (release 1.0: -51.9 and -12.7) and added 166 cells (134 hold
+buffers, 16 buffers on the tiles' tied outputs, no clock buffer for far clock pins: none was over
+65 ps); the second read +11.0 and +0.3 ps and added 6 hold buffers at its margin of 2 ps. The
+whole sign-off run gave **SIGNOFF PASS**, 29 checks (``lock`` included, ``record`` not applicable
+in the run that writes the rows):
+
+.. list-table:: llr_top, candidate run against release 1.0, sign-off (``--record``)
+   :header-rows: 1
+
+   * - figure
+     - candidate (3633483)
+     - release 1.0 (f261fac)
+   * - setup, SS / TT / FF (func)
+     - +8.9 / +157.1 / +220.3 ps
+     - +5.5 / +155.7 / +195.1 ps
+   * - hold, SS / TT / FF (func)
+     - +12.7 / +9.1 / **+0.2** ps
+     - +21.9 / +11.4 / +1.9 ps
+   * - clock-pin slew at TT
+     - **43.5 ps** (``u_ring_node.out_data[13]``)
+     - 59.9 ps (tile 7's ring reset pipe)
+   * - port skew, core clock, SS / FF
+     - 31.5 / 30.8 ps
+     - 24.8 / 25.5 ps
+   * - drop at the virus run's power, VDD / VSS (worst: the tiles' supply pins)
+     - 0.878% / 0.756%
+     - 0.876% / 0.752%
+   * - worst of the top's own cells, VDD / VSS
+     - 0.486% / 0.463%
+     - 0.548% / 0.575%
+   * - power under the virus (TT), of it the top's own cells
+     - 248.74 mW, 45.99 mW
+     - 249.81 mW, 47.90 mW
+   * - placed cells, cell area
+     - 53,098, 5,879.4 um2
+     - 55,750, 6,069.9 um2
+   * - mutants, coverage
+     - 29 of 30 and 17 of 20; 100% and 98.9%
+     - 29 of 30 and 17 of 20; 100% and 98.9%
+   * - DRC, LVS, routing
+     - clean
+     - clean
+
+The clock-pin slew margin is back (43.5 ps against 60 ps), and the credit pool's VSS square no
+longer leads the top's map. On VDD the top's own worst terminals moved to the spine's east half,
+around (97, 551) um, east of the last M7 pair of the second set (76.8 um): the second set stops
+at the spine's centre, since the loop that places it runs from the west channel to there. Hold at
+FF passes sign-off by 0.18 ps on ``egr_in_data[3175]`` into tile 5, which the second ECO round
+read at +0.3 ps before routing its changes.
+
+Own checks
+----------
+
+.. list-table:: own checks of the candidate run
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan-shift``
+     - pass at both levels, 8 chains each (core chains 6,560 to 6,569 cycles, ring chain 1,412)
+   * - ``make reset-sim``
+     - pass, 1,001 core and 236 ring cycles
+   * - ``tile_early_derate``
+     - pass: 0.84 against 0.95 x 0.9021 = 0.8570 (``egr_out_data[111]``, slow)
+   * - ``flat_timing``
+     - **fail**: hold at FF -0.32 ps (func and shift) on ``gen_tile[5].u_tile/egress.stage1_register.slice[4].stored[39]``
+       through ``egr_in_data[295]``, hierarchical +0.18 ps; setup +8.90 ps at SS, flat and
+       hierarchical equal on the worst endpoints; largest flat minus hierarchical 8.15 ps (setup at FF,
+       ``egr_in_valid`` into tile 0, 220 ps of slack)
+   * - ``vt_share``
+     - pass: 0% SLVT (tile 25.1% LVT, top 14.7%)
+   * - ``utilization``
+     - pass: tile 53.70% placed, 63.47% final; top 9.26% and 12.35%
+   * - ``make drop-sweep``
+     - pass: worst offset 2.025% VDD (top 1.786%, tile 0.239%, tile 0) and 1.735% VSS (top 1.418%,
+       tile 0.318%, tile 7) at 1.2 times the virus load, margin 0.975% and 1.265% against the model's
+       0.196% disagreement; 1.205% VDD (tile 7) and 1.004% VSS (tile 3) at the eight real positions
+       (release 1.0: 2.046% and 1.794%; 1.298% and 1.151%)
+
+The flat miss is the one that the hierarchical run cannot see: the tile's view gives
+``egr_in_data[295]`` a hold constraint 0.50 ps looser than the path to the register behind it
+(tile 4's pins read 1.24 to 1.42 ps looser), and the top's second ECO round repaired hold to 2 ps on
+its own timer before routing its 12 changed nets, which left +0.18 ps in sign-off. Release 1.0 had
++1.9 ps there and +1.01 ps flat. ``flat_timing`` returns 1, so ``make own-checks`` does too, and the
+run's last line gives the own checks' status 2.
+
+The next candidate: the second ECO round's hold margin
+-----------------------------------------------------
+
+The Makefile after ``3633483`` gives the top's second ECO round a hold margin of 4 ps in place of
+2 ps. As a trial, that round ran with the new margin on a copy of this run's database before the
+round (``6_3_eco_timing.odb``, sign-off's parasitics of it, a scratch build at 4 threads beside
+this run's own checks, 17:12 to 18:01): 16 hold buffers in place of 6, 32 nets routed again.
+``signoff run --only parasitics,slack`` on the result gave setup +9.1 ps (SS) and hold +2.27 ps
+(FF), and ``scripts/flat_timing.py`` gave setup +9.08 ps at SS and hold +1.79 ps at FF in both
+modes (``egr_in_data[238]`` into tile 5; ``egr_in_data[295]`` no longer among the worst): pass.
+The trial's other sign-off checks and own checks were not run; the new candidate's ``make
+signoff`` has not been run.
+
+Pictures and rows
+-----------------
+
+``images/llr_tile_ir_signoff_candidate_1_1.png`` and ``images/llr_top_ir_signoff_candidate_1_1.png``
+are this run's sign-off drop at both levels (``scripts/ir_maps.py``, VDD left and VSS right, 0 to
+1% of 0.7 V), beside release 1.0's ``llr_tile_ir_signoff.png`` and ``llr_top_ir_signoff.png``.
+This run's ``--record`` rows stay in its clone: ``runs/signoff.csv`` keeps release 1.0's, against
+which release 1.0's ``signoff run --release`` compares.

@@ -450,3 +450,36 @@ the last column.
      - --
      - --
      - ``2026-12-26_hot_spots.rst``
+   * - candidate 1.1 (``3633483``)
+     - tile
+     - ``make signoff`` from an empty ``build/``, clock cells on the M5 pairs: routed, ECO with no change, whole sign-off run, SIGNOFF PASS, drop 0.327% / 0.355%; ``signoff run --release`` PASS
+     - +6.4 (sign-off, SS)
+     - 0
+     - +6.3 (sign-off, FF)
+     - --
+     - 0 router markers, no DRC marker
+     - 21,352
+     - 4,368.5 (placed and routed)
+     - ``2026-12-26_release_1_1.rst``
+   * - candidate 1.1 (``3633483``)
+     - top
+     - same run: M7 pairs over the spine, far clock pins buffered; routed, two ECO rounds, whole sign-off run, SIGNOFF PASS (clock-pin slew 43.5 ps); own checks: ``flat_timing`` failed (hold -0.32 ps at FF), the rest pass
+     - +8.9 (sign-off, SS)
+     - 0
+     - +0.2 (sign-off, FF)
+     - --
+     - 0 router markers, no DRC marker
+     - 16,571 own
+     - 5,879.4 (top's placed cells)
+     - ``2026-12-26_release_1_1.rst``
+   * - eco-hold-4 trial
+     - top
+     - the candidate's second ECO round again at a hold margin of 4 ps on a copy of its database, routed; sign-off parasitics and slack, flat timing pass
+     - +9.1 (sign-off, SS)
+     - 0
+     - +2.3 (sign-off, FF; flat +1.8)
+     - --
+     - not checked
+     - 16,571 own
+     - --
+     - ``2026-12-26_release_1_1.rst``

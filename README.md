@@ -21,8 +21,9 @@ the right), both from the GDS of the release run of commit `f261fac`.
 **Release 1.0 is commit `f261fac`.** The commits after it up to `5fcba9b` change documentation
 and run records only. Commit `3633483` is the candidate for release 1.1, which changes the flow
 to clear the drop hot spots that release 1.0 left and to widen its clock-pin slew margin (below,
-"Candidate for release 1.1"); until its own `make signoff` is recorded here, release 1.0 is the
-signed-off design and every figure in this README is release 1.0's. The figures below come from one `make signoff` from a fresh clone of `f261fac` with an empty
+"Candidate for release 1.1"). Its `make signoff` missed one own check by 0.32 ps, so release 1.0
+stays the signed-off design, and every figure outside that section is release 1.0's. The figures
+below come from one `make signoff` from a fresh clone of `f261fac` with an empty
 `build/`, on this machine at the Makefile's 8 threads (06:47 to 11:27 UTC on 2026-12-26, 4 h 39 min,
 exit 0): both levels rebuilt from synthesis to GDS with every ECO stage, each level's whole sign-off run
 with `--record`, then the project's own checks. Its record is `runs/2026-12-26_release.rst`.
@@ -66,22 +67,37 @@ with `--record`, then the project's own checks. Its record is `runs/2026-12-26_r
 
 Commit `3633483` changes the flow, not the RTL, at three points read off release 1.0's maps and
 reports (`runs/2026-12-26_hot_spots.rst`, with probes on the release databases at the same power):
+the tile's clock cells (tree buffers, clock gates, dummy loads) stand on the centres of the M5
+strap pairs (`flow/common/clock_snap.tcl`); the top's second set of M7 pairs goes on over the
+spine's west half (`flow/llr_top/pdn.tcl`); register clock pins more than 45 um from their net's
+driver get a BUFx4 of their own after the tree (`flow/llr_top/clock_reach.tcl`).
 
-- the tile's clock cells (tree buffers, clock gates, dummy loads) stand on the centres of the M5
-  strap pairs (`flow/common/clock_snap.tcl`): probe 0.436% to 0.350% VDD and 0.482% to 0.374% VSS,
-  clock-tree cells among the 50 worst terminals 20 to 0 (VDD);
-- the top's second set of M7 pairs goes on over the spine's west half (`flow/llr_top/pdn.tcl`):
-  probe on the pool's worst terminal 0.548% to 0.461% VDD and 0.575% to 0.468% VSS;
-- register clock pins more than 45 um from their net's driver get a BUFx4 of their own after the
-  tree (`flow/llr_top/clock_reach.tcl`), for the release's 70 um leaf wire to tile 7's ring reset
-  pipe.
+Its `make signoff` from a fresh clone with an empty `build/` (13:45 UTC on 2026-12-26, 8 threads;
+record: `runs/2026-12-26_release_1_1.rst`):
 
-Its `make signoff` from a fresh clone with an empty `build/` started at 13:45 UTC on 2026-12-26
-(record: `runs/2026-12-26_release_1_1.rst`). The tile's part has finished: **SIGNOFF PASS** (27
-checks), setup +6.4 ps at SS, hold +6.3 ps at FF, drop **0.33% VDD and 0.35% VSS** (release 1.0:
-0.44% and 0.48%), 25.34 mW, no clock cell among its eight worst terminals, and `signoff run
---release` on its databases PASS (28 checks). The top's part had not ended when this was
-written.
+- `llr_tile`: **SIGNOFF PASS** (27 checks), setup +6.4 ps at SS, hold +6.3 ps at FF, drop
+  **0.33% VDD and 0.35% VSS** (release 1.0: 0.44% and 0.48%), no clock cell among its eight
+  worst terminals, 25.34 mW; `signoff run --release` on its databases PASS (28 checks).
+- `llr_top`: **SIGNOFF PASS** (29 checks), setup +8.9 ps at SS, hold **+0.18 ps** at FF,
+  clock-pin slew **43.5 ps** at TT (release 1.0: 59.94 ps), port skew 31.5 ps, drop 0.88% VDD and
+  0.76% VSS at the tiles' pins, the top's own cells at most 0.49% and 0.46% (release 1.0: 0.55%
+  and 0.58%, at the credit pool), 248.74 mW, 53,098 placed cells.
+- Own checks: scan shift at both levels, reset, the tiles' early derate (0.84 against 0.8570), Vt
+  share, utilization and the drop sweep (2.03% VDD and 1.74% VSS at the worst offset, 1.21% and
+  1.00% at the real positions) pass; **flat timing fails**: hold at FF -0.32 ps on
+  `egr_in_data[295]` into tile 5's egress stage 1, where the tile's view reads the pin 0.50 ps
+  better than the tile's own register does and sign-off's hierarchical hold is +0.18 ps. The run
+  therefore ends with the own checks' status 2, and `3633483` is not a release.
+
+The next candidate raises the hold margin of the top's second ECO round from 2 ps to 4 ps (the
+Makefile, after `3633483`). Run as a trial on the candidate's own database before that round
+(scratch build, 4 threads): 16 hold buffers in place of 6, and after routing sign-off's
+parasitics and slack checks read setup +9.1 ps and hold **+2.27 ps**, and flat timing hold
+**+1.79 ps** at FF (setup +9.08 ps at SS). The whole sign-off run and the own checks were not
+run on the trial, and the new candidate's own `make signoff` has not been run, so release 1.0
+stays the signed-off design.
+
+### Release 1.0 against the targets
 
 | target | specification | measured | run |
 |---|---|---|---|
