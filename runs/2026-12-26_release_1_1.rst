@@ -1,5 +1,5 @@
 Candidate for release 1.1: make signoff of commit 3633483 from an empty build folder
-===================================================================================
+====================================================================================
 
 Commit ``3633483`` is the candidate for release 1.1. This record follows one ``make signoff`` of
 it from a fresh clone with an empty ``build/``, on this machine at the Makefile's 8 threads, from
@@ -145,6 +145,13 @@ Own checks
        tile 0.318%, tile 7) at 1.2 times the virus load, margin 0.975% and 1.265% against the model's
        0.196% disagreement; 1.205% VDD (tile 7) and 1.004% VSS (tile 3) at the eight real positions
        (release 1.0: 2.046% and 1.794%; 1.298% and 1.151%)
+   * - ``make toggle-rates``
+     - taken: tile 0.3686 (virus) and 0.2267 (workload) toggles a net a cycle, 25.34 and 18.39 mW;
+       the top's own cells 0.5411 and 0.3400, 46.13 and 30.04 mW; block under the workload 177.2 mW
+       (release 1.0: 0.3698, 0.2269, 25.24, 18.31; 0.5515, 0.3521, 48.02, 31.42; 177.9 mW)
+
+``make signoff`` ended at 18:23:54 UTC after 278 min 31 s with exit 2, printing ``make signoff:
+tile sign-off 0, top flow and sign-off 0, own checks 2``.
 
 The flat miss is the one that the hierarchical run cannot see: the tile's view gives
 ``egr_in_data[295]`` a hold constraint 0.50 ps looser than the path to the register behind it
@@ -154,7 +161,7 @@ its own timer before routing its 12 changed nets, which left +0.18 ps in sign-of
 run's last line gives the own checks' status 2.
 
 The next candidate: the second ECO round's hold margin
------------------------------------------------------
+------------------------------------------------------
 
 The Makefile after ``3633483`` gives the top's second ECO round a hold margin of 4 ps in place of
 2 ps. As a trial, that round ran with the new margin on a copy of this run's database before the
