@@ -164,7 +164,7 @@ OpenROAD, Verilator, Icarus Verilog, Python 3.11, and for `make model` the Debia
 | `make tile-place`, `make top-place` | a level through global placement |
 | `make tile`, `make top` | a level to GDS, with its scripted ECO stages |
 | `make tile-eco-timing` | the tile's ECO on its routed database: hold, slew and setup repair on sign-off's parasitics at the SDC as it stands, port nets kept, then GDS (views with `make tile-views`) |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs with `--record` (the tile's beside the top's flow), then the project's own checks two at a time; run end to end on `f261fac` (release 1.0) in 4 h 39 min |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs with `--record` (the tile's beside the top's flow), then the project's own checks two at a time; run end to end on `f261fac` (release 1.0) in 4 h 39 min, exit 0, and on `3633483` (candidate for 1.1) in 4 h 39 min, exit 2 (flat timing) |
 | `python3 scripts/ir_maps.py` | each level's sign-off drop map and its hot spots, from `build/signoff/*/ir` |
 | `make top-eco`, `make top-eco-timing` | the scripted ECO stages of `make top` on the routed top: port net names and supplies, then hold, slew and setup repair on sign-off's parasitics in two rounds (the second, `make top-eco-timing-2`, on the first one's result), with repeaters on the tiles' tied outputs and local buffers for far clock pins |
 | `make port-budgets` | the tile's port budgets that the top leaves, read on the top's placed database |
