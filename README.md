@@ -89,8 +89,8 @@ record: `runs/2026-12-26_release_1_1.rst`):
   better than the tile's own register does and sign-off's hierarchical hold is +0.18 ps. The run
   therefore ends with the own checks' status 2, and `3633483` is not a release.
 
-The next candidate raises the hold margin of the top's second ECO round from 2 ps to 4 ps (the
-Makefile, after `3633483`). Run as a trial on the candidate's own database before that round
+The next candidate, the head of this repository, raises the hold margin of the top's second ECO
+round from 2 ps to 4 ps (the Makefile, after `3633483`); nothing else in the flow changed since. Run as a trial on the candidate's own database before that round
 (scratch build, 4 threads): 16 hold buffers in place of 6, and after routing sign-off's
 parasitics and slack checks read setup +9.1 ps and hold **+2.27 ps**, and flat timing hold
 **+1.79 ps** at FF (setup +9.08 ps at SS). The whole sign-off run and the own checks were not
