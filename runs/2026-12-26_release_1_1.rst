@@ -170,7 +170,8 @@ this run's own checks, 17:12 to 18:01): 16 hold buffers in place of 6, 32 nets r
 ``signoff run --only parasitics,slack`` on the result gave setup +9.1 ps (SS) and hold +2.27 ps
 (FF), and ``scripts/flat_timing.py`` gave setup +9.08 ps at SS and hold +1.79 ps at FF in both
 modes (``egr_in_data[238]`` into tile 5; ``egr_in_data[295]`` no longer among the worst): pass.
-The trial's other sign-off checks and own checks were not run; the new candidate's ``make
+``signoff run --only parasitics,electrical,corners`` on it passed as well (18:39 to 18:42). The
+trial's other sign-off checks and own checks were not run; the new candidate's ``make
 signoff`` has not been run.
 
 Pictures and rows

@@ -93,8 +93,8 @@ The next candidate, the head of this repository, raises the hold margin of the t
 round from 2 ps to 4 ps (the Makefile, after `3633483`); nothing else in the flow changed since. Run as a trial on the candidate's own database before that round
 (scratch build, 4 threads): 16 hold buffers in place of 6, and after routing sign-off's
 parasitics and slack checks read setup +9.1 ps and hold **+2.27 ps**, and flat timing hold
-**+1.79 ps** at FF (setup +9.08 ps at SS). The whole sign-off run and the own checks were not
-run on the trial, and the new candidate's own `make signoff` has not been run, so release 1.0
+**+1.79 ps** at FF (setup +9.08 ps at SS); its `electrical` and `corners` checks pass too. The
+rest of the sign-off run and the other own checks were not run on the trial, and the new candidate's own `make signoff` has not been run, so release 1.0
 stays the signed-off design.
 
 ### Release 1.0 against the targets
