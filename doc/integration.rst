@@ -211,7 +211,7 @@ nothing on the pending list, and every own check of that run passes, flat timing
 levels included (run record of the release). The top's clock-pin slew at TT passes by 0.06 ps
 (59.943 ps against 60 ps, the ring clock at tile 7's ring reset pipe). The tile's remaining drop
 hot spots, the clock-tree cells of its egress stages' clock gates, and the squares around the
-top's credit pool stand in release 1.0; the flow after it clears them (candidate for release 1.1
+top's credit pool stand in release 1.0; the flow after it clears them (candidates for release 1.1
 in the README), which has not yet given a release. The Liberty sessions of ``make handoff`` report unannotated drivers
 against sign-off's SPEF (533 for the tile, 482 for the top): the tile's, read at TT on the
 release run's databases, are the clock tree's dummy loads (``clkload*``, 487, whose outputs drive
@@ -219,3 +219,8 @@ no net) and 46 ``fec_side`` input bits that the tile does not read (sideband bit
 and no driven net is among them. The top's, listed at TT on the same databases, are 474 dummy
 loads of its clock tree and 8 ring-clock tree buffers (``clkbuf_1_0__f_clock_trunk_ring_clk_net_*``)
 whose output nets have no load; those 8 buffers switch with the ring clock and drive nothing.
+They are the branch that the clock tree built for each tile's ``ring_clk`` pin: the step that
+then gives each tile's clock pin a driver of its own on the trunk (``tile_clock_taps.tcl``)
+disconnects the pin from that branch and leaves the branch in place, a BUFx24
+(``clkbuf_0_clock_trunk_ring_clk_net_*``) driving only the unloaded one, 16 BUFx24 in all (read
+on the release run's final database and on the second candidate's for release 1.1).
