@@ -19,10 +19,13 @@ the right), both from the GDS of the release run of commit `f261fac`.
 ## Status
 
 **Release 1.0 is commit `f261fac`.** The commits after it up to `5fcba9b` change documentation
-and run records only. Commit `3633483` is the candidate for release 1.1, which changes the flow
-to clear the drop hot spots that release 1.0 left and to widen its clock-pin slew margin (below,
-"Candidate for release 1.1"). Its `make signoff` missed one own check by 0.32 ps, so release 1.0
-stays the signed-off design, and every figure outside that section is release 1.0's. The figures
+and run records only. Commits `3633483` and `9b8bf54` are the first and second candidates for
+release 1.1, which change the flow to clear the drop hot spots that release 1.0 left and to widen
+its clock-pin slew margin (below, "Candidates for release 1.1"). The first missed one own check by
+0.32 ps; the second's `make signoff` lost the top's routing check to the kernel's memory limit,
+with a second sign-off run of the top started beside it in error, and its databases' sign-off
+runs are given below. Neither has had a `make signoff` that passes, so release 1.0 stays the
+signed-off design, and every figure outside that section is release 1.0's. The figures
 below come from one `make signoff` from a fresh clone of `f261fac` with an empty
 `build/`, on this machine at the Makefile's 8 threads (06:47 to 11:27 UTC on 2026-12-26, 4 h 39 min,
 exit 0): both levels rebuilt from synthesis to GDS with every ECO stage, each level's whole sign-off run
@@ -63,39 +66,41 @@ with `--record`, then the project's own checks. Its record is `runs/2026-12-26_r
   buffers (21,476 in the rebuild; an earlier tile clock-tap target was not tried); the top's
   scan-shift simulation takes about 20 minutes. RTL freeze stands at `bcb7ec0`.
 
-### Candidate for release 1.1
+### Candidates for release 1.1
 
 Commit `3633483` changes the flow, not the RTL, at three points read off release 1.0's maps and
 reports (`runs/2026-12-26_hot_spots.rst`, with probes on the release databases at the same power):
 the tile's clock cells (tree buffers, clock gates, dummy loads) stand on the centres of the M5
 strap pairs (`flow/common/clock_snap.tcl`); the top's second set of M7 pairs goes on over the
 spine's west half (`flow/llr_top/pdn.tcl`); register clock pins more than 45 um from their net's
-driver get a BUFx4 of their own after the tree (`flow/llr_top/clock_reach.tcl`).
+driver get a BUFx4 of their own after the tree (`flow/llr_top/clock_reach.tcl`). Its `make
+signoff` from a fresh clone (13:45 UTC on 2026-12-26, record `runs/2026-12-26_release_1_1.rst`)
+gave SIGNOFF PASS at both levels and the tile's `--release` PASS, and every own check passed but
+flat timing: hold at FF -0.32 ps on `egr_in_data[295]` into tile 5, where the tile's view reads the
+pin 0.50 ps looser than the tile's own register does (sign-off's hierarchical hold +0.18 ps).
 
-Its `make signoff` from a fresh clone with an empty `build/` (13:45 UTC on 2026-12-26, 8 threads;
-record: `runs/2026-12-26_release_1_1.rst`):
+Commit `9b8bf54`, the second candidate, has the same flow but for the top's second ECO round,
+which repairs hold to 4 ps in place of 2 ps (the Makefile). Its `make signoff` from a fresh clone
+with an empty `build/` (19:36 UTC on 2026-12-26, 8 threads; record
+`runs/2026-12-26_signoff_9b8bf54.rst`):
 
-- `llr_tile`: **SIGNOFF PASS** (27 checks), setup +6.4 ps at SS, hold +6.3 ps at FF, drop
-  **0.33% VDD and 0.35% VSS** (release 1.0: 0.44% and 0.48%), no clock cell among its eight
-  worst terminals, 25.34 mW; `signoff run --release` on its databases PASS (28 checks).
-- `llr_top`: **SIGNOFF PASS** (29 checks), setup +8.9 ps at SS, hold **+0.18 ps** at FF,
-  clock-pin slew **43.5 ps** at TT (release 1.0: 59.94 ps), port skew 31.5 ps, drop 0.88% VDD and
-  0.76% VSS at the tiles' pins, the top's own cells at most 0.49% and 0.46% (release 1.0: 0.55%
-  and 0.58%, at the credit pool), 248.74 mW, 53,098 placed cells.
-- Own checks: scan shift at both levels, reset, the tiles' early derate (0.84 against 0.8570), Vt
-  share, utilization and the drop sweep (2.03% VDD and 1.74% VSS at the worst offset, 1.21% and
-  1.00% at the real positions) pass; **flat timing fails**: hold at FF -0.32 ps on
-  `egr_in_data[295]` into tile 5's egress stage 1, where the tile's view reads the pin 0.50 ps
-  better than the tile's own register does and sign-off's hierarchical hold is +0.18 ps. The run
-  therefore ends with the own checks' status 2, and `3633483` is not a release.
-
-The next candidate, the head of this repository, raises the hold margin of the top's second ECO
-round from 2 ps to 4 ps (the Makefile, after `3633483`); nothing else in the flow changed since. Run as a trial on the candidate's own database before that round
-(scratch build, 4 threads): 16 hold buffers in place of 6, and after routing sign-off's
-parasitics and slack checks read setup +9.1 ps and hold **+2.27 ps**, and flat timing hold
-**+1.79 ps** at FF (setup +9.08 ps at SS); its `electrical` and `corners` checks pass too. The
-rest of the sign-off run and the other own checks were not run on the trial, and the new candidate's own `make signoff` has not been run, so release 1.0
-stays the signed-off design.
+- `llr_tile`: **SIGNOFF PASS** (27 checks), the same tile as the first candidate's, log for log:
+  setup +6.4 ps at SS, hold +6.3 ps at FF, drop **0.33% VDD and 0.35% VSS** (release 1.0: 0.44%
+  and 0.48%), 25.34 mW; `signoff run --release` on its databases PASS (28 checks, `lock` and
+  `record` included).
+- `llr_top`: the whole sign-off run passed 28 checks and failed `routing`, whose detailed-route
+  check the kernel killed for memory: a `signoff run --release` of the top had been started
+  beside it by a script that took an ECO round's `signoff run --only parasitics` verdict line for
+  the whole run's. Its figures: setup +9.1 ps at SS, hold **+2.3 ps** at FF, clock-pin slew
+  **43.5 ps** at TT (release 1.0: 59.94 ps), port skew 31.5 ps, drop 0.88% VDD and 0.76% VSS at
+  the tiles' pins, the top's own cells at most 0.49% and 0.46% (release 1.0: 0.55% and 0.58%, at
+  the credit pool), 248.74 mW, 53,108 placed cells. A `signoff run --release` of the top on the same databases, alone, was running when this was written.
+- Own checks: all pass, flat timing included (setup +9.08 ps at SS, hold **+1.79 ps** at FF in
+  both modes), scan shift at both levels, reset, the tiles' early derate (0.84 against 0.8570),
+  Vt share, utilization and the drop sweep (2.03% VDD and 1.74% VSS at the worst offset, 1.21%
+  and 1.00% at the real positions); toggle rates taken (tile 0.369 and 0.227, top's own cells
+  0.541 and 0.340 toggles a net a cycle). The run ended after 266 min with exit 2 from the top's
+  sign-off run alone.
 
 ### Release 1.0 against the targets
 
@@ -164,7 +169,7 @@ OpenROAD, Verilator, Icarus Verilog, Python 3.11, and for `make model` the Debia
 | `make tile-place`, `make top-place` | a level through global placement |
 | `make tile`, `make top` | a level to GDS, with its scripted ECO stages |
 | `make tile-eco-timing` | the tile's ECO on its routed database: hold, slew and setup repair on sign-off's parasitics at the SDC as it stands, port nets kept, then GDS (views with `make tile-views`) |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs with `--record` (the tile's beside the top's flow), then the project's own checks two at a time; run end to end on `f261fac` (release 1.0) in 4 h 39 min, exit 0, and on `3633483` (candidate for 1.1) in 4 h 39 min, exit 2 (flat timing) |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs with `--record` (the tile's beside the top's flow), then the project's own checks two at a time; run end to end on `f261fac` (release 1.0) in 4 h 39 min, exit 0; on `3633483` in 4 h 39 min, exit 2 (flat timing); on `9b8bf54` in 4 h 26 min, exit 2 (the top's routing check killed for memory beside a second sign-off run) |
 | `python3 scripts/ir_maps.py` | each level's sign-off drop map and its hot spots, from `build/signoff/*/ir` |
 | `make top-eco`, `make top-eco-timing` | the scripted ECO stages of `make top` on the routed top: port net names and supplies, then hold, slew and setup repair on sign-off's parasitics in two rounds (the second, `make top-eco-timing-2`, on the first one's result), with repeaters on the tiles' tied outputs and local buffers for far clock pins |
 | `make port-budgets` | the tile's port budgets that the top leaves, read on the top's placed database |
