@@ -16,7 +16,7 @@ FAIL on ``routing`` alone. The second run had been started by a script that wait
 ``SIGNOFF ... llr_top`` in the run's log, and the ECO rounds' ``signoff run --only parasitics``
 print such a line long before the top's whole sign-off run does; it started at 22:22, seven
 minutes after the whole run. A ``signoff run --release`` of the top on the same databases,
-started again alone after the kill, is the top's sign-off here (below). Until a ``make signoff``
+started again alone after the run had ended, gave SIGNOFF PASS (below). Until a ``make signoff``
 of the candidate passes without such a run beside it, release 1.0 stays the named release.
 
 The tile
@@ -54,7 +54,9 @@ clone, each with ``--out build/signoff_release/llr_top``. The first (22:22, 6 co
 above; its own routing check was killed too, and it was stopped at 23:16. The second (23:17, 8
 cores, beside the own checks) was itself killed by the kernel for memory three minutes in, beside
 the drop sweep, flat timing and the toggle rates' gate-level build. The third ran alone after
-``make signoff`` had ended (00:02 on 8 cores); its verdict is given below once it ends.
+``make signoff`` had ended (00:02:39 to 01:04:13 on 8 cores): **SIGNOFF PASS**, 30 checks,
+``lock`` and ``record`` included (``record`` 16 of 16 against the rows of the run above), its
+routing check among them (5 of 5, 1,739 s), with the figures below.
 
 .. list-table:: llr_top, second candidate against the first, sign-off (``--record``)
    :header-rows: 1
@@ -84,7 +86,8 @@ the drop sweep, flat timing and the toggle rates' gate-level build. The third ra
      - 29 of 30 and 17 of 20; 100% and 98.9%
      - the same
    * - DRC, LVS, routing
-     - DRC and LVS clean; routing: detailed-route check killed for memory (see above)
+     - clean (routing: detailed-route check killed for memory in the ``--record`` run, 5 of 5 in
+       the ``--release`` run)
      - clean
 
 Own checks

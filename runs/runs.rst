@@ -496,12 +496,12 @@ the last column.
      - ``2026-12-26_signoff_9b8bf54.rst``
    * - candidate 1.1 (``9b8bf54``)
      - top
-     - same run, second ECO round at 4 ps of hold margin: whole sign-off run SIGNOFF FAIL on ``routing`` alone (its detailed-route check killed for memory beside a second run); ``signoff run --release`` of the top on its databases: see record; own checks all pass (flat hold +1.79 ps)
+     - same run, second ECO round at 4 ps of hold margin: whole sign-off run SIGNOFF FAIL on ``routing`` alone (its detailed-route check killed for memory beside a second run); ``signoff run --release`` of the top on its databases alone afterwards: SIGNOFF PASS (30 checks); own checks all pass (flat hold +1.79 ps)
      - +9.1 (sign-off, SS)
      - 0
      - +2.3 (sign-off, FF; flat +1.8)
      - --
-     - DRC clean; router markers: see record
+     - 0 router markers, no DRC marker (``--release``)
      - 16,571 own
      - 5,880.1 (top's placed cells)
      - ``2026-12-26_signoff_9b8bf54.rst``

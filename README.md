@@ -23,8 +23,8 @@ and run records only. Commits `3633483` and `9b8bf54` are the first and second c
 release 1.1, which change the flow to clear the drop hot spots that release 1.0 left and to widen
 its clock-pin slew margin (below, "Candidates for release 1.1"). The first missed one own check by
 0.32 ps; the second's `make signoff` lost the top's routing check to the kernel's memory limit,
-with a second sign-off run of the top started beside it in error, and its databases' sign-off
-runs are given below. Neither has had a `make signoff` that passes, so release 1.0 stays the
+with a second sign-off run of the top started beside it in error, though its databases then gave
+SIGNOFF PASS with `--release` at both levels and every own check passed. Neither has had a `make signoff` that passes, so release 1.0 stays the
 signed-off design, and every figure outside that section is release 1.0's. The figures
 below come from one `make signoff` from a fresh clone of `f261fac` with an empty
 `build/`, on this machine at the Makefile's 8 threads (06:47 to 11:27 UTC on 2026-12-26, 4 h 39 min,
@@ -94,7 +94,9 @@ with an empty `build/` (19:36 UTC on 2026-12-26, 8 threads; record
   the whole run's. Its figures: setup +9.1 ps at SS, hold **+2.3 ps** at FF, clock-pin slew
   **43.5 ps** at TT (release 1.0: 59.94 ps), port skew 31.5 ps, drop 0.88% VDD and 0.76% VSS at
   the tiles' pins, the top's own cells at most 0.49% and 0.46% (release 1.0: 0.55% and 0.58%, at
-  the credit pool), 248.74 mW, 53,108 placed cells. A `signoff run --release` of the top on the same databases, alone, was running when this was written.
+  the credit pool), 248.74 mW, 53,108 placed cells. `signoff run --release` of the top on the same
+  databases, run alone after `make signoff` had ended: **SIGNOFF PASS** (30 checks, `lock`,
+  `record` and `routing` included).
 - Own checks: all pass, flat timing included (setup +9.08 ps at SS, hold **+1.79 ps** at FF in
   both modes), scan shift at both levels, reset, the tiles' early derate (0.84 against 0.8570),
   Vt share, utilization and the drop sweep (2.03% VDD and 1.74% VSS at the worst offset, 1.21%
