@@ -81,8 +81,16 @@ station sends its own response in the first cycle in which it has nothing else t
 The manager keeps one access outstanding for each block. A request that arrives while one is
 being served is answered with status 3, and an access to a tile whose core side is in reset
 with status 1. A ring reset drops an access without a response, so the manager needs a time-out
-on each access. The latency of an access, through up to ten internal hops and the
-node's handshake into ``core_clk``, has not been measured. Every register, with its address,
+on each access. The bench counts each access's latency, from the cycle in which the request
+enters ``ring_in`` to the one in which its response leaves ``ring_out``, and prints it at the end
+of every run. In its twelve RTL runs (``+test=`` workload to framing, seed 1, ``core_clk`` at
+1.0625 GHz and ``ring_clk`` at 250 MHz; 2026-12-27, the commit that added the count), every
+access to units 0 to 8 answered with status 0 or 2 took 18 ``ring_clk`` cycles (72 ns), one
+answered with status 1 took 12 to 18, and units 9 to 15 and a busy answer (status 3) took one
+cycle. A response also waits one cycle for each packet that the station forwards ahead of it: an
+access met by 30 passing packets took 33 cycles. The bench's clocks keep a fixed ratio of 4.25,
+so the two synchronizers of the handshake were seen at four phases only; at other phases the
+count may differ by a cycle (not simulated), and the gate-level latency was not counted. Every register, with its address,
 fields, access, reset value and the rule when an access and a counter update meet, is in *Ring
 register map*.
 
@@ -205,7 +213,7 @@ are 0.370 (virus) and 0.227 (workload) in the tile and 0.552 and 0.352 in the to
 Not checked
 -----------
 
-The ring's access latency and glitch power have not been measured. Both levels give SIGNOFF
+Glitch power has not been measured, and the ring's access latency only in RTL simulation (*Management ring*). Both levels give SIGNOFF
 PASS in one ``make signoff`` from a clean checkout of commit ``f261fac`` (release 1.0), with
 nothing on the pending list, and every own check of that run passes, flat timing across both
 levels included (run record of the release). The top's clock-pin slew at TT passes by 0.06 ps

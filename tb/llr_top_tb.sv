@@ -1340,6 +1340,7 @@ module llr_top_tb;
 
   typedef struct packed {
     int id;
+    int sent;
     logic [7:0] node;
     logic [7:0] addr;
     logic write;
@@ -1358,6 +1359,11 @@ module llr_top_tb;
   int ring_assert_cycle = 0;
   int ring_release_cycle = 0;
   bit ring_idle_noise = 1'b0;
+  // ring_clk cycles from a request's entry at ring_in to its response at ring_out, for each unit and
+  // status; printed at the end of the run for the integration notes
+  int ring_latency_min [int];
+  int ring_latency_max [int];
+  int ring_latency_count [int];
 
   always @(negedge ring_clk) begin
     int now;
@@ -1365,6 +1371,8 @@ module llr_top_tb;
     ring_packet_t packet;
     int id;
     int match;
+    int latency;
+    int latency_key;
     now = ring_cycle;
 
     if (!ring_rst_n && ring_reset_level) begin
@@ -1410,6 +1418,18 @@ module llr_top_tb;
           fail($sformatf("ring: unexpected packet %h", seen));
         end else begin
           id = ring_pending[match].id;
+          latency_key = 4 * int'(ring_pending[match].node[3:0]) + int'(ring_out_status);
+          latency = now - ring_pending[match].sent;
+          if (!ring_latency_count.exists(latency_key)) begin
+            ring_latency_count[latency_key] = 0;
+            ring_latency_min[latency_key] = latency;
+            ring_latency_max[latency_key] = latency;
+          end
+          ring_latency_count[latency_key]++;
+          if (latency < ring_latency_min[latency_key])
+            ring_latency_min[latency_key] = latency;
+          if (latency > ring_latency_max[latency_key])
+            ring_latency_max[latency_key] = latency;
           ring_status[id] = int'(ring_out_status);
           ring_data[id] = ring_out_data;
           ring_pending.delete(match);
@@ -1440,7 +1460,7 @@ module llr_top_tb;
       end else if (id >= 0 && ring_judge != JUDGE_ON) begin
         ring_status[id] = -1;
       end else if (id >= 0) begin
-        ring_pending.push_back('{id, packet.node, packet.addr, packet.write});
+        ring_pending.push_back('{id, now, packet.node, packet.addr, packet.write});
       end
     end else if (id >= 0) begin
       ring_status[id] = -1;
@@ -3039,6 +3059,9 @@ module llr_top_tb;
     run_test();
     wait_cycles(16);
     $display("run %s ends at core cycle %0d", test_name, cycle);
+    foreach (ring_latency_count[key])
+      $display("ring latency unit %0d status %0d: %0d to %0d ring_clk cycles over %0d accesses", key / 4, key % 4,
+               ring_latency_min[key], ring_latency_max[key], ring_latency_count[key]);
     if (error_count == 0)
       $display("BENCH PASS");
     else
