@@ -341,7 +341,8 @@ the same way and add rows here.
      - Register clock pins more than 45 um from their net's driver get a buffer of their own
        right after the tree, before clock matching (``flow/llr_top/clock_reach.tcl``); the ECO's
        buffers stay as a second net.
-     - sign-off's clocks check on the top of the candidate for release 1.1
+     - sign-off's clocks check on the top of release 1.1 (release run of ``6cdd9b5``): clock-pin
+       slew at most 43.5 ps at TT against 60 ps
    * - 35
      - Found on release 1.0's drop maps. Between the tile's M5 pairs, 5.4 um apart, the clock
        tree's cells, which switch twice a cycle, held 20 of the 50 worst VDD terminals (0.436%
@@ -352,4 +353,6 @@ the same way and add rows here.
      - The tile's clock cells stand on the M5 pairs' centres (``flow/common/clock_snap.tcl``), and
        the top's second set of M7 pairs goes on over the spine's west half; both within the
        1.25% share before and after.
-     - the hot-spot probes record and the drop maps of the candidate for release 1.1
+     - the hot-spot probes record, and the drop maps before and after in release 1.1's run record:
+       tile 0.327% VDD and 0.355% VSS (0.436% and 0.482% before), the top's own cells 0.486% and
+       0.463% (0.55% and 0.58% before)

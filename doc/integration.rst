@@ -59,9 +59,9 @@ Clocks and resets
      - active low, asynchronous, held low for at least 80 ns
 
 The two resets may be asserted alone or together, in any order, and the block synchronizes
-both. The mean clock arrival at the block's registers, from the clock pins, is 620 ps for
-``core_clk`` and 547 ps for ``ring_clk`` at SS, 485 and 430 ps at TT, and 407 and 362 ps at FF
-(the release run of commit ``f261fac``, sign-off).
+both. The mean clock arrival at the block's registers, from the clock pins, is 626 ps for
+``core_clk`` and 545 ps for ``ring_clk`` at SS, 489 and 428 ps at TT, and 410 and 361 ps at FF
+(the release run of commit ``6cdd9b5``, release 1.1, sign-off).
 
 A core reset is a link reset. After it the tile expects sequence number 0 and reports an
 acknowledgment of 4095, so the link partner must restart its sequence as well. Words that arrive
@@ -180,13 +180,14 @@ the two rails alternating as a checkerboard, with each bump landing on the block
 under a 20 um square. The block's M8 and M9 mesh spreads the current to the tiles. The drop is
 checked at the worst offset of the array against a tile, found in steps of at most 5 um over
 one period, so the array may sit at any offset to the block as long as its pitch and
-checkerboard are kept. At 1.2 times the power-virus load a tile cell drops at most 2.05% on VDD
-and 1.79% on VSS at the worst offset, and 1.30% and 1.15% at the array position of the sign-off
-run, against 3% (the release run of commit ``f261fac``, whose top's own cells draw 47.90 mW under
-the virus with their hold buffers). The tile's own drop (0.44% VDD, 0.48% VSS at the
-virus run's power) is largest at the leaf buffers of its egress stages' clock gates; its M5
-straps are centred on the core, which cleared the earlier hot spot along its east edge (run
-record of the release).
+checkerboard are kept. At 1.2 times the power-virus load a tile cell drops at most 2.03% on VDD
+and 1.74% on VSS at the worst offset, and 1.21% and 1.00% at the array position of the sign-off
+run, against 3% (the release run of commit ``6cdd9b5``, release 1.1, whose top's own cells draw
+45.99 mW under the virus with their hold buffers). The tile's own drop (0.33% VDD, 0.35% VSS at
+the virus run's power) is spread over the core: its clock cells stand on the centres of the M5
+strap pairs, which cleared release 1.0's hot spot at the egress stages' clock gates, and its M5
+straps are centred on the core, which cleared the earlier one along its east edge (run records
+of both releases).
 
 .. list-table:: Power at TT
    :header-rows: 1
@@ -196,33 +197,33 @@ record of the release).
      - top's own cells
      - block
    * - power virus (``+test=virus``)
-     - 25.24 mW
-     - 47.90 mW
-     - 249.81 mW
+     - 25.34 mW
+     - 45.99 mW
+     - 248.74 mW
    * - sustained workload (``+test=workload``)
-     - 18.31 mW
-     - 31.42 mW
-     - 177.9 mW (eight tiles and the top's own cells)
+     - 18.39 mW
+     - 30.05 mW
+     - 177.2 mW (eight tiles and the top's own cells)
 
-The virus figures are sign-off's on the release run of commit ``f261fac``. The workload
-figures come from ``make toggle-rates`` in the same run, each level's own cells with their clock
-trees at TT with sign-off's TT parasitics (its virus figures: 25.24 mW and 48.02 mW): toggles a
-net a cycle, counted over every net of the routed netlist that the bench traced, reset included,
-are 0.370 (virus) and 0.227 (workload) in the tile and 0.552 and 0.352 in the top's own logic.
+The virus figures are sign-off's on the release run of commit ``6cdd9b5`` (release 1.1). The
+workload figures come from ``make toggle-rates`` in the same run, each level's own cells with
+their clock trees at TT with sign-off's TT parasitics (its virus figures: 25.34 mW and 46.14 mW):
+toggles a net a cycle, counted over every net of the routed netlist that the bench traced, reset
+included, are 0.369 (virus) and 0.227 (workload) in the tile and 0.541 and 0.340 in the top's
+own logic.
 
 Not checked
 -----------
 
-Glitch power has not been measured, and the ring's access latency only in RTL simulation (*Management ring*). Both levels give SIGNOFF
-PASS in one ``make signoff`` from a clean checkout of commit ``f261fac`` (release 1.0), with
-nothing on the pending list, and every own check of that run passes, flat timing across both
-levels included (run record of the release). The top's clock-pin slew at TT passes by 0.06 ps
-(59.943 ps against 60 ps, the ring clock at tile 7's ring reset pipe). The tile's remaining drop
-hot spots, the clock-tree cells of its egress stages' clock gates, and the squares around the
-top's credit pool stand in release 1.0; the flow after it clears them (candidates for release 1.1
-in the README), which has not yet given a release. The Liberty sessions of ``make handoff`` report unannotated drivers
-against sign-off's SPEF (533 for the tile, 482 for the top): the tile's, read at TT on the
-release run's databases, are the clock tree's dummy loads (``clkload*``, 487, whose outputs drive
+Glitch power has not been measured, and the ring's access latency only in RTL simulation
+(*Management ring*). Both levels give SIGNOFF PASS in one ``make signoff`` from a clean checkout
+of commit ``6cdd9b5`` (release 1.1), with nothing on the pending list, and every own check of
+that run passes, flat timing across both levels included (run record of release 1.1). The top's
+hold margin is small: +2.3 ps at FF in sign-off and +1.79 ps in flat timing, on the tiles'
+``egr_in_data`` inputs. The top's worst own cells for drop are clock leaf buffers in the credit
+pool's stretch of the spine (0.486% VDD, 0.463% VSS at the virus run's power, against 1.25%).
+The Liberty sessions of ``make handoff`` report unannotated drivers
+against sign-off's SPEF (533 for the tile, 482 for the top on release 1.0's databases): the tile's, read at TT there, are the clock tree's dummy loads (``clkload*``, 487, whose outputs drive
 no net) and 46 ``fec_side`` input bits that the tile does not read (sideband bits with no load),
 and no driven net is among them. The top's, listed at TT on the same databases, are 474 dummy
 loads of its clock tree and 8 ring-clock tree buffers (``clkbuf_1_0__f_clock_trunk_ring_clk_net_*``)
@@ -231,4 +232,6 @@ They are the branch that the clock tree built for each tile's ``ring_clk`` pin: 
 then gives each tile's clock pin a driver of its own on the trunk (``tile_clock_taps.tcl``)
 disconnects the pin from that branch and leaves the branch in place, a BUFx24
 (``clkbuf_0_clock_trunk_ring_clk_net_*``) driving only the unloaded one, 16 BUFx24 in all (read
-on the release run's final database and on the second candidate's for release 1.1).
+on release 1.0's final database and on the second candidate's for release 1.1, whose database
+release 1.1's run rebuilt byte for byte). The fix, removing that branch in
+``tile_clock_taps.tcl``, has not been made.

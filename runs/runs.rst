@@ -505,3 +505,25 @@ the last column.
      - 16,571 own
      - 5,880.1 (top's placed cells)
      - ``2026-12-26_signoff_9b8bf54.rst``
+   * - release 1.1 (``6cdd9b5``)
+     - tile
+     - ``make signoff`` from an empty ``build/``, the same databases as ``9b8bf54``: whole sign-off run, SIGNOFF PASS (27 checks); ``signoff run --release`` PASS (28 checks)
+     - +6.4 (sign-off, SS)
+     - 0
+     - +6.3 (sign-off, FF)
+     - --
+     - 0 router markers, no DRC marker
+     - 21,352
+     - 4,368.5 (placed and routed)
+     - ``2026-12-27_release_1_1.rst``
+   * - release 1.1 (``6cdd9b5``)
+     - top
+     - same run: whole sign-off run, SIGNOFF PASS (29 checks, nothing pending); ``signoff run --release`` of the top: see the record; own checks all pass
+     - +9.1 (sign-off, SS)
+     - 0
+     - +2.3 (sign-off, FF; flat +1.8)
+     - --
+     - 0 router markers, no DRC marker
+     - 16,571 own
+     - 5,880.1 (top's placed cells)
+     - ``2026-12-27_release_1_1.rst``

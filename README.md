@@ -9,102 +9,120 @@ crossbar's 576-bit egress bus through in exactly two cycles. The top `llr_top` h
 hardened `llr_tile` copies in one column and a spine with the crossbar retiming stage, a credit
 pool shared across the ports, the register-ring controller and the reset synchronizers.
 
-![routed tile](runs/images/llr_tile_routed.png) ![whole top](runs/images/llr_top_routed_whole.png)
+![routed tile](runs/images/llr_tile_routed_release_1_1.png) ![whole top](runs/images/llr_top_routed_whole_release_1_1.png)
 
 The routed tile (54.3 by 135.5 um, west edge on the left: horizontal wires in blue, vertical in
 red, M6 power straps in green) and the whole routed top (100.0 by 1,108.6 um, tile 0 at the north,
 at the scale its height allows: the tile column with the top's M7 pairs over it, and the spine on
-the right), both from the GDS of the release run of commit `f261fac`.
+the right), both from the GDS of the release run of commit `6cdd9b5` (release 1.1).
 
 ## Status
 
-**Release 1.0 is commit `f261fac`.** The commits after it up to `5fcba9b` change documentation
-and run records only. Commits `3633483` and `9b8bf54` are the first and second candidates for
-release 1.1, which change the flow to clear the drop hot spots that release 1.0 left and to widen
-its clock-pin slew margin (below, "Candidates for release 1.1"). The first missed one own check by
-0.32 ps; the second's `make signoff` lost the top's routing check to the kernel's memory limit,
-with a second sign-off run of the top started beside it in error, though its databases then gave
-SIGNOFF PASS with `--release` at both levels and every own check passed. Neither has had a `make signoff` that passes, so release 1.0 stays the
-signed-off design, and every figure outside that section is release 1.0's. The figures
-below come from one `make signoff` from a fresh clone of `f261fac` with an empty
-`build/`, on this machine at the Makefile's 8 threads (06:47 to 11:27 UTC on 2026-12-26, 4 h 39 min,
-exit 0): both levels rebuilt from synthesis to GDS with every ECO stage, each level's whole sign-off run
-with `--record`, then the project's own checks. Its record is `runs/2026-12-26_release.rst`.
+**Release 1.1 is commit `6cdd9b5`.** Its RTL and flow are those of `9b8bf54`; the commits between
+them, and those after `6cdd9b5`, change documents, run records and the bench's printout only
+(the bench counts each ring access's latency since `bc43e19`). Release 1.0 (`f261fac`, below) is
+the release before it. The figures below come from one `make signoff` from a fresh clone of
+`6cdd9b5` with an empty `build/`, on this machine at the Makefile's 8 threads (01:50 to 07:40
+UTC on 2026-12-27, 5 h 50 min, exit 0): both levels rebuilt from synthesis to GDS with every ECO
+stage, each level's whole sign-off run with `--record`, then the project's own checks. Its record
+is `runs/2026-12-27_release_1_1.rst`, and `runs/signoff.csv` holds its `--record` rows.
 
-- `llr_tile` gives **SIGNOFF PASS** (26 checks; `lock` is not applicable in a clone without the
-  locked copy): setup +7.3 ps at SS, hold +3.6 ps at FF, 25.24 mW under the power virus, drop
-  0.44% VDD and 0.48% VSS. Its ECO stage found nothing to repair.
-- `llr_top` gives **SIGNOFF PASS** (28 checks, nothing pending): setup +5.5 ps at SS, hold
-  +1.9 ps at FF, port skew 25.5 ps, clock-pin slew at most 59.94 ps at TT, DRC, LVS and routing
-  clean, 249.81 mW under the power virus (the top's own cells 47.90 mW), drop 0.88% VDD and 0.75%
-  VSS, 55,750 placed cells.
+- `llr_tile` gives **SIGNOFF PASS** (27 checks, `lock` included): setup +6.4 ps at SS, hold
+  +6.3 ps at FF, 25.34 mW under the power virus, drop 0.33% VDD and 0.35% VSS, 27,352 placed
+  cells.
+- `llr_top` gives **SIGNOFF PASS** (29 checks, `lock` included, nothing pending): setup +9.1 ps
+  at SS, hold +2.3 ps at FF, port skew 31.5 ps, clock-pin slew at most 43.5 ps at TT, DRC, LVS
+  and routing clean, 248.74 mW under the power virus (the top's own cells 45.99 mW), drop 0.88%
+  VDD and 0.76% VSS at the tiles' supply pins (the top's own cells at most 0.49% and 0.46%),
+  53,108 placed cells.
 - Own checks of that run: all pass. Scan shift at both levels on the final netlists (8
   chains each), the four-state reset simulation, the tiles' early derate (0.84 against at most
-  0.8523 from the tile's ratios), flat timing (setup +5.50 ps, hold +1.01 ps, flat and
-  hierarchical within 5.22 ps), Vt share (0% SLVT), utilization, the drop sweep (2.05% VDD and
-  1.79% VSS at the worst offset, margin 0.95% against the model's 0.20% disagreement; 1.30% and
-  1.15% at the real positions), and the toggle rates were taken (table).
-- `signoff run --release` on the release run's databases, from the workspace (where `lock`
-  applies): **SIGNOFF PASS at both levels**. The tile: 28 checks, `lock` and `record` included.
-  The top: 30 checks, `lock` and `record` included, in its third such run (13:27 to 14:28 UTC on
-  2026-12-26, 6 cores, beside the drop probes and the first hour of the candidate's `make signoff`
-  below). Of the two
-  runs before it, the first gave SIGNOFF FAIL on `record` alone (the workspace's `runs/signoff.csv`
-  still held the clean rebuild's rows) and the second could not finish two checks (coverage and
-  routing killed for memory by a CI run beside it); both are in the release record.
-- `make handoff` from the release run's databases: exit 0, 106 files, 587 MB, its views from the
-  release's SDCs (derate 0.84); its copies of the documents are those of `f261fac`.
-- What the release changed against the clean rebuild of `54aa9e6`: the tile's M5 straps are
-  centred on its core, which cleared the drop hot spot along its east edge (0.61% to 0.44% VDD,
-  0.67% to 0.48% VSS, maps before and after in the record); the top's SDCs derate the tiles' early
-  data arcs by 0.84, below what each rebuilt tile allowed (0.8562 and 0.8523), where 0.857 had
-  failed `tile_early_derate` on the rebuild.
-- Open and weak points of release 1.0: the clock-pin slew at TT passes by 0.06 ps (59.943 ps
-  against 60 ps, the ring clock at tile 7's ring reset pipe); the tile's next drop hot spots, the
-  clock-tree cells of the egress stages' clock gates, and the squares around the top's credit pool
-  stand out on the drop maps (both within the limits); the top's netlist holds 18,486 hold
-  buffers (21,476 in the rebuild; an earlier tile clock-tap target was not tried); the top's
-  scan-shift simulation takes about 20 minutes. RTL freeze stands at `bcb7ec0`.
+  0.8570), flat timing (setup +9.08 ps, hold +1.79 ps, hierarchical at most 1.42 ps better on
+  any listed endpoint), Vt share (0% SLVT), utilization, the drop sweep (2.03% VDD and 1.74% VSS
+  at the worst offset, 1.21% and 1.00% at the real positions), and the toggle rates were taken
+  (table). The run took 5 h 50 min against 4 h 26 min for the same stages on `9b8bf54`, with
+  the same figures in both levels' sign-off reports and in every own check's output.
+- `signoff run --release`: the tile's on this run's databases, from the clone (where `lock` applies),
+  beside the top's flow: **SIGNOFF PASS**, 28 checks, `lock` and `record` included. The top's
+  runs after `make signoff` and `make handoff` and has not ended at this commit; on the second
+  candidate's databases, which this run rebuilt byte for byte, it gave SIGNOFF PASS (30 checks).
+- `make handoff`: running on the release run's databases at this commit.
+- What release 1.1 changed against release 1.0, in the flow alone: the tile's clock cells stand
+  on the centres of its M5 strap pairs (`flow/common/clock_snap.tcl`), the top's second set of
+  M7 pairs goes on over the spine's west half (`flow/llr_top/pdn.tcl`), register clock pins more
+  than 45 um from their net's driver get a buffer of their own after the tree
+  (`flow/llr_top/clock_reach.tcl`), and the top's second ECO round repairs hold to 4 ps. The
+  tile's drop fell from 0.44% and 0.48% to 0.33% and 0.35%, the top's own cells' from 0.55%
+  and 0.58% to 0.49% and 0.46%, and the clock-pin slew from 59.94 ps (0.06 ps under the limit)
+  to 43.5 ps. Hot-spot maps before and after are in the record.
+- Open and weak points of release 1.1: the top's worst own cells are still clock leaf buffers in
+  the credit pool's stretch of the spine, on VDD at its east edge, east of the last added M7 pair
+  (within the limit; not worked further); port skew is 31.5 ps against 25.5 ps in release 1.0
+  (limit 47.1 ps); the top's hold margin is +2.3 ps at FF in sign-off and +1.79 ps in flat
+  timing; the top's clock tree keeps 16 BUFx24 that drive nothing (the ring clock's branch to
+  each tile's `ring_clk` pin, left when the pin moves to its own driver, `doc/integration.rst`);
+  the netlist holds 15,841 hold buffers (18,486 in release 1.0); the top's scan-shift simulation
+  takes about 20 minutes. RTL freeze stands at `bcb7ec0`.
 
-### Candidates for release 1.1
+### How release 1.1 was reached
 
-Commit `3633483` changes the flow, not the RTL, at three points read off release 1.0's maps and
-reports (`runs/2026-12-26_hot_spots.rst`, with probes on the release databases at the same power):
-the tile's clock cells (tree buffers, clock gates, dummy loads) stand on the centres of the M5
-strap pairs (`flow/common/clock_snap.tcl`); the top's second set of M7 pairs goes on over the
-spine's west half (`flow/llr_top/pdn.tcl`); register clock pins more than 45 um from their net's
-driver get a BUFx4 of their own after the tree (`flow/llr_top/clock_reach.tcl`). Its `make
-signoff` from a fresh clone (13:45 UTC on 2026-12-26, record `runs/2026-12-26_release_1_1.rst`)
-gave SIGNOFF PASS at both levels and the tile's `--release` PASS, and every own check passed but
-flat timing: hold at FF -0.32 ps on `egr_in_data[295]` into tile 5, where the tile's view reads the
-pin 0.50 ps looser than the tile's own register does (sign-off's hierarchical hold +0.18 ps).
+Commit `3633483`, the first candidate, brought the first three flow changes; its `make signoff`
+(record `runs/2026-12-26_release_1_1.rst`) passed sign-off at both levels and every own check but
+flat timing, whose hold at FF read -0.32 ps on `egr_in_data[295]` into tile 5. Commit
+`9b8bf54`, the second, raised the top's second ECO round's hold margin from 2 to 4 ps; its `make
+signoff` (record `runs/2026-12-26_signoff_9b8bf54.rst`) passed every own check, and lost the
+top's routing check to the kernel's memory limit when a second sign-off run was started beside
+it in error; its databases then gave SIGNOFF PASS with `--release` at both levels. The release
+run of `6cdd9b5` rebuilt the same databases byte for byte (the GDS files but for their date
+fields).
 
-Commit `9b8bf54`, the second candidate, has the same flow but for the top's second ECO round,
-which repairs hold to 4 ps in place of 2 ps (the Makefile). Its `make signoff` from a fresh clone
-with an empty `build/` (19:36 UTC on 2026-12-26, 8 threads; record
-`runs/2026-12-26_signoff_9b8bf54.rst`):
+### Release 1.1 against the targets
 
-- `llr_tile`: **SIGNOFF PASS** (27 checks), the same tile as the first candidate's, log for log:
-  setup +6.4 ps at SS, hold +6.3 ps at FF, drop **0.33% VDD and 0.35% VSS** (release 1.0: 0.44%
-  and 0.48%), 25.34 mW; `signoff run --release` on its databases PASS (28 checks, `lock` and
-  `record` included).
-- `llr_top`: the whole sign-off run passed 28 checks and failed `routing`, whose detailed-route
-  check the kernel killed for memory: a `signoff run --release` of the top had been started
-  beside it by a script that took an ECO round's `signoff run --only parasitics` verdict line for
-  the whole run's. Its figures: setup +9.1 ps at SS, hold **+2.3 ps** at FF, clock-pin slew
-  **43.5 ps** at TT (release 1.0: 59.94 ps), port skew 31.5 ps, drop 0.88% VDD and 0.76% VSS at
-  the tiles' pins, the top's own cells at most 0.49% and 0.46% (release 1.0: 0.55% and 0.58%, at
-  the credit pool), 248.74 mW, 53,108 placed cells. `signoff run --release` of the top on the same
-  databases, run alone after `make signoff` had ended: **SIGNOFF PASS** (30 checks, `lock`,
-  `record` and `routing` included).
-- Own checks: all pass, flat timing included (setup +9.08 ps at SS, hold **+1.79 ps** at FF in
-  both modes), scan shift at both levels, reset, the tiles' early derate (0.84 against 0.8570),
-  Vt share, utilization and the drop sweep (2.03% VDD and 1.74% VSS at the worst offset, 1.21%
-  and 1.00% at the real positions); toggle rates taken (tile 0.369 and 0.227, top's own cells
-  0.541 and 0.340 toggles a net a cycle). The run ended after 266 min with exit 2 from the top's
-  sign-off run alone.
+| target | specification | measured | run |
+|---|---|---|---|
+| sustained throughput per port | at least 544 Gb/s | 544.0 Gb/s | bench `+test=workload`, release run |
+| acknowledgment or replay after a flit's last word | at most 6 cycles | 5 (edge 5), every flit | bench assertion, all runs |
+| egress bus port to port | exactly 2 cycles | 2, every word | bench assertion, all runs |
+| setup at SS, 0.63 V, 100 C, 5% OCV, tile | slack at least 0 | +6.4 ps | release run, sign-off |
+| hold at SS and FF, tile | slack at least 0 | +6.3 ps (FF) | release run, sign-off |
+| setup and hold, top | slack at least 0 | setup +9.1 ps (SS), hold +2.3 ps (FF) | release run, sign-off |
+| tile outline | 1 : 2.5, 52%; die area at most 7,356 um2 | 54.27 x 135.54 um, 7,355.8 um2 | release run |
+| tile cells | planned 21,000 | 21,352 synthesized (`VC_COUNT` 6) | release run |
+| top cells | planned 16,000 | 16,571 synthesized, own logic | release run |
+| top die | west channel, tile column, spine | 100.008 x 1,108.62 um: west channel 8.64 um, channels between tiles 2.70 um, spine 37.10 um | release run |
+| SLVT share, each level | at most 35% of cells | 0% at both levels (tile 25.1% LVT, top 14.7% LVT) | `scripts/vt_share.py`, release run |
+| routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | top M2 to M7, no router marker, no DRC marker | release run |
+| scan shift through every chain | pattern out after the chain length | tile and top, 8 chains each pass (core chains 6,560 to 6,569 flip-flops, ring chain 1,412) | `make scan-shift`, release run |
+| no unknown control output after reset | four-state simulation | passes (1,001 core and 236 ring cycles) | `make reset-sim`, release run |
+| static IR drop, each level's share at the power-virus run's power | at most 1.25% per rail | tile 0.33% VDD, 0.35% VSS; top 0.88% VDD, 0.76% VSS | release run, sign-off |
+| static IR drop at 1.2 x power virus, tile cell at the worst bump offset | at most 3% per rail | 2.03% VDD (top 1.79%, tile 0.24%), 1.74% VSS, margin 0.97% against the model's 0.20% disagreement with OpenROAD; 1.21% and 1.00% at the eight real positions | `make drop-sweep`, release run, top at 45.99 mW |
+| power-virus and workload toggle rates | recorded side by side | tile 0.369 and 0.227 toggles a net a cycle, 25.34 and 18.39 mW; top's own cells 0.541 and 0.340, 46.14 and 30.05 mW; block 248.74 and 177.2 mW | `make toggle-rates`, release run |
+| mutants | 26 of 30, 14 of 20 control | tile 28 and 18, top 29 and 17 | release run, sign-off |
+| port skew, top | at most 47.1 ps | 31.5 ps (SS; 30.8 ps at FF); clock-pin slew at most 43.5 ps at TT against 60 ps | release run, sign-off |
+| coverage, lines and branches | 90% | tile 100% and 99.3%, top 100% and 98.9% | release run, sign-off |
+| flat timing across both levels | slack at least 0 | setup +9.08 ps (SS), hold +1.79 ps (FF, hierarchical +2.27 ps); hierarchical at most 1.42 ps better than flat on any listed endpoint | `scripts/flat_timing.py`, release run |
+| sign-off at both levels | SIGNOFF PASS | **tile PASS (27 checks), top PASS (29 checks)**, `lock` included; `--release`: tile PASS (28 checks), top not yet ended on this run (PASS, 30 checks, on `9b8bf54`'s identical databases) | release run |
 
-### Release 1.0 against the targets
+The release run's drop maps are `runs/images/llr_tile_ir_signoff_release_1_1.png` and
+`llr_top_ir_signoff_release_1_1.png` (each level's sign-off drop, VDD left and VSS right, 0 to 1%,
+by `scripts/ir_maps.py`), against release 1.0's `llr_tile_ir_signoff.png` and
+`llr_top_ir_signoff.png`; `llr_tile_drop_worst_offset_release_1_1.png` and
+`llr_tile_drop_positions_release_1_1.png` are its drop sweep (0 to 3%). The top's routed wires
+around the credit pool are `runs/images/llr_top_routed_pool_release_1_1.png` (y = 480 to 630 um).
+
+### Release 1.0
+
+Release 1.0 is commit `f261fac`. Its `make signoff` from a fresh clone (06:47 to 11:27 UTC on
+2026-12-26, 4 h 39 min, exit 0; record `runs/2026-12-26_release.rst`) gave SIGNOFF PASS at both
+levels (tile 26 checks: setup +7.3 ps, hold +3.6 ps, drop 0.44% and 0.48%; top 28 checks: setup
++5.5 ps, hold +1.9 ps, port skew 25.5 ps, clock-pin slew 59.94 ps at TT, drop 0.88% and 0.75%,
+249.81 mW), and every own check passed (flat timing setup +5.50 ps, hold +1.01 ps; drop sweep
+2.05% VDD and 1.79% VSS at the worst offset). `signoff run --release` on its databases gave
+SIGNOFF PASS at both levels (tile 28 checks, top 30 in its third run), and `make handoff` built
+106 files from them. Its pictures are `runs/images/llr_tile_routed.png`,
+`llr_top_routed_whole.png`, `llr_top_routed_pool.png` and the drop maps named below.
+
+#### Release 1.0 against the targets
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -171,7 +189,7 @@ OpenROAD, Verilator, Icarus Verilog, Python 3.11, and for `make model` the Debia
 | `make tile-place`, `make top-place` | a level through global placement |
 | `make tile`, `make top` | a level to GDS, with its scripted ECO stages |
 | `make tile-eco-timing` | the tile's ECO on its routed database: hold, slew and setup repair on sign-off's parasitics at the SDC as it stands, port nets kept, then GDS (views with `make tile-views`) |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs with `--record` (the tile's beside the top's flow), then the project's own checks two at a time; run end to end on `f261fac` (release 1.0) in 4 h 39 min, exit 0; on `3633483` in 4 h 39 min, exit 2 (flat timing); on `9b8bf54` in 4 h 26 min, exit 2 (the top's routing check killed for memory beside a second sign-off run) |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off runs with `--record` (the tile's beside the top's flow), then the project's own checks two at a time; run end to end on `6cdd9b5` (release 1.1) in 5 h 50 min, exit 0; on `f261fac` (release 1.0) in 4 h 39 min, exit 0; on `3633483` in 4 h 39 min, exit 2 (flat timing); on `9b8bf54` in 4 h 26 min, exit 2 (the top's routing check killed for memory beside a second sign-off run) |
 | `python3 scripts/ir_maps.py` | each level's sign-off drop map and its hot spots, from `build/signoff/*/ir` |
 | `make top-eco`, `make top-eco-timing` | the scripted ECO stages of `make top` on the routed top: port net names and supplies, then hold, slew and setup repair on sign-off's parasitics in two rounds (the second, `make top-eco-timing-2`, on the first one's result), with repeaters on the tiles' tied outputs and local buffers for far clock pins |
 | `make port-budgets` | the tile's port budgets that the top leaves, read on the top's placed database |
