@@ -223,10 +223,11 @@ hold margin is small: +2.3 ps at FF in sign-off and +1.79 ps in flat timing, on 
 ``egr_in_data`` inputs. The top's worst own cells for drop are clock leaf buffers in the credit
 pool's stretch of the spine (0.486% VDD, 0.463% VSS at the virus run's power, against 1.25%).
 The Liberty sessions of ``make handoff`` report unannotated drivers
-against sign-off's SPEF (533 for the tile, 482 for the top on release 1.0's databases): the tile's, read at TT there, are the clock tree's dummy loads (``clkload*``, 487, whose outputs drive
+against sign-off's SPEF: 533 for the tile and 493 for the top on release 1.1's databases (533
+and 482 on release 1.0's). The tile's, read at TT on release 1.0's databases, are the clock tree's dummy loads (``clkload*``, 487, whose outputs drive
 no net) and 46 ``fec_side`` input bits that the tile does not read (sideband bits with no load),
-and no driven net is among them. The top's, listed at TT on the same databases, are 474 dummy
-loads of its clock tree and 8 ring-clock tree buffers (``clkbuf_1_0__f_clock_trunk_ring_clk_net_*``)
+and no driven net is among them. The top's, listed at TT, are 474 (release 1.0) or 485
+(release 1.1) dummy loads of its clock tree and 8 ring-clock tree buffers (``clkbuf_1_0__f_clock_trunk_ring_clk_net_*``)
 whose output nets have no load; those 8 buffers switch with the ring clock and drive nothing.
 They are the branch that the clock tree built for each tile's ``ring_clk`` pin: the step that
 then gives each tile's clock pin a driver of its own on the trunk (``tile_clock_taps.tcl``)

@@ -37,10 +37,12 @@ The top
 
 The top's flow ran from 02:33 to 05:10, both ECO rounds included (the first ended at 04:35, the
 second at 05:10); it took 36 minutes longer than the second candidate's, with the tile's
-``--release`` run beside its first half hour. Its final database (``6_final.odb``) and netlist
-are byte for byte those of the second candidate's run, and so are the tile's; the GDS files
-differ only in the date fields of their library and structure headers (13,885,546 records of the
-top's and 3,668,534 of the tile's compared record by record).
+``--release`` run beside it from 02:47 to 03:15. Its final database (``6_final.odb``) and
+netlist are byte for byte those of the second candidate's run, and so are the tile's (final
+database, netlist, LEF and the three timing views); the GDS files differ only in the date
+fields of their library and structure headers (13,885,546 records of the top's and 3,668,534 of
+the tile's compared record by record), and sign-off's SPEF files of both levels only in their
+``*DATE`` line.
 
 The top's whole sign-off run with ``--record`` (05:10 to 06:32): **SIGNOFF PASS**, 29 checks
 (``lock`` included, ``record`` not applicable), nothing pending.
@@ -224,9 +226,20 @@ and 31.42 mW).
 Release runs and hand-off
 -------------------------
 
-``make handoff`` and the top's ``signoff run --release`` run after ``make signoff`` ended (07:40
-UTC), one after the other, on this run's databases; their results follow in the next revision
-of this record.
+``make handoff`` ran in the release run's clone from its databases after ``make signoff`` had
+ended (07:40 to 08:09): 109 files, 584 MB, with the ring register map; its log ends with the
+manifest listing, its last step, and holds no make error (its exit status was not kept: the
+script that started it was stopped to start the top's release run early); its views are
+written from the release's SDCs (tile early derate 0.84), and its copies of ``doc/`` are those
+of ``6cdd9b5``, before this record's figures went in. Its Liberty sessions report 533
+unannotated drivers for the tile and 493 for the top against sign-off's SPEF. The top's, listed
+at TT on the same databases, are 485 dummy loads of its clock tree (``clkload*``, whose outputs
+drive no net) and the 8 ring-clock tree buffers ``clkbuf_1_0__f_clock_trunk_ring_clk_net_*``
+whose output nets have no load (``doc/integration.rst``).
+
+The top's ``signoff run --release`` on this run's databases, from the clone, started at 08:03
+on 8 cores beside the last port-timing sessions of ``make handoff`` (one OpenROAD session of
+about 1 GB at a time); it had not ended at this revision of the record.
 
 Pictures and rows
 -----------------

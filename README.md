@@ -46,7 +46,12 @@ is `runs/2026-12-27_release_1_1.rst`, and `runs/signoff.csv` holds its `--record
   beside the top's flow: **SIGNOFF PASS**, 28 checks, `lock` and `record` included. The top's
   runs after `make signoff` and `make handoff` and has not ended at this commit; on the second
   candidate's databases, which this run rebuilt byte for byte, it gave SIGNOFF PASS (30 checks).
-- `make handoff`: running on the release run's databases at this commit.
+- `make handoff` from the release run's databases (07:40 to 08:09, every step run, no error): 109 files, 584 MB,
+  every view of `doc/integration.rst`'s list with the ring register map; its copies of the
+  documents are those of `6cdd9b5`, before release 1.1's figures went in. Its Liberty sessions
+  report 533 unannotated drivers for the tile and 493 for the top against sign-off's SPEF: the
+  top's, listed at TT, are 485 dummy loads of its clock tree and the 8 unloaded ring-clock
+  buffers named below.
 - What release 1.1 changed against release 1.0, in the flow alone: the tile's clock cells stand
   on the centres of its M5 strap pairs (`flow/common/clock_snap.tcl`), the top's second set of
   M7 pairs goes on over the spine's west half (`flow/llr_top/pdn.tcl`), register clock pins more
