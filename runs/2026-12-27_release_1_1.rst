@@ -239,7 +239,9 @@ whose output nets have no load (``doc/integration.rst``).
 
 The top's ``signoff run --release`` on this run's databases, from the clone, started at 08:03
 on 8 cores beside the last port-timing sessions of ``make handoff`` (one OpenROAD session of
-about 1 GB at a time); it had not ended at this revision of the record.
+about 1 GB at a time), ended at 09:22: **SIGNOFF PASS**, 30 checks, ``lock`` and ``record``
+included (``record`` 16 of 16 against this run's rows), ``routing`` 5 of 5, with the figures
+above.
 
 Pictures and rows
 -----------------

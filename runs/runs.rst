@@ -518,7 +518,7 @@ the last column.
      - ``2026-12-27_release_1_1.rst``
    * - release 1.1 (``6cdd9b5``)
      - top
-     - same run: whole sign-off run, SIGNOFF PASS (29 checks, nothing pending); ``signoff run --release`` of the top: see the record; own checks all pass
+     - same run: whole sign-off run, SIGNOFF PASS (29 checks, nothing pending); ``signoff run --release`` of the top PASS (30 checks); own checks all pass
      - +9.1 (sign-off, SS)
      - 0
      - +2.3 (sign-off, FF; flat +1.8)

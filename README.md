@@ -43,9 +43,9 @@ is `runs/2026-12-27_release_1_1.rst`, and `runs/signoff.csv` holds its `--record
   (table). The run took 5 h 50 min against 4 h 26 min for the same stages on `9b8bf54`, with
   the same figures in both levels' sign-off reports and in every own check's output.
 - `signoff run --release`: the tile's on this run's databases, from the clone (where `lock` applies),
-  beside the top's flow: **SIGNOFF PASS**, 28 checks, `lock` and `record` included. The top's
-  runs after `make signoff` and `make handoff` and has not ended at this commit; on the second
-  candidate's databases, which this run rebuilt byte for byte, it gave SIGNOFF PASS (30 checks).
+  beside the top's flow: **SIGNOFF PASS**, 28 checks, `lock` and `record` included. The top's,
+  on the same databases after `make signoff` had ended (08:03 to 09:22): **SIGNOFF PASS**, 30
+  checks, `lock` and `record` included.
 - `make handoff` from the release run's databases (07:40 to 08:09, every step run, no error): 109 files, 584 MB,
   every view of `doc/integration.rst`'s list with the ring register map; its copies of the
   documents are those of `6cdd9b5`, before release 1.1's figures went in. Its Liberty sessions
@@ -106,7 +106,7 @@ fields).
 | port skew, top | at most 47.1 ps | 31.5 ps (SS; 30.8 ps at FF); clock-pin slew at most 43.5 ps at TT against 60 ps | release run, sign-off |
 | coverage, lines and branches | 90% | tile 100% and 99.3%, top 100% and 98.9% | release run, sign-off |
 | flat timing across both levels | slack at least 0 | setup +9.08 ps (SS), hold +1.79 ps (FF, hierarchical +2.27 ps); hierarchical at most 1.42 ps better than flat on any listed endpoint | `scripts/flat_timing.py`, release run |
-| sign-off at both levels | SIGNOFF PASS | **tile PASS (27 checks), top PASS (29 checks)**, `lock` included; `--release`: tile PASS (28 checks), top not yet ended on this run (PASS, 30 checks, on `9b8bf54`'s identical databases) | release run |
+| sign-off at both levels | SIGNOFF PASS | **tile PASS (27 checks), top PASS (29 checks)**, `lock` included; `--release`: tile PASS (28 checks), top PASS (30 checks) | release run |
 
 The release run's drop maps are `runs/images/llr_tile_ir_signoff_release_1_1.png` and
 `llr_top_ir_signoff_release_1_1.png` (each level's sign-off drop, VDD left and VSS right, 0 to 1%,
