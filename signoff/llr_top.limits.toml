@@ -109,3 +109,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_port_gbps"
 min = 544.0
+
+# the top's outline at RTL freeze: two bump periods wide (100.008 um), the tile column tall (1,108.62 um)
+[[goal]]
+figure = "die_area_um2"
+max = 110871.0
