@@ -59,8 +59,9 @@ the same way and add rows here.
        per-VC counters out of range.
      - medium
      - A tag of ``VC_COUNT`` or more is forced to VC 0 and the flit dropped. ``xbar_vc`` is
-       provisional until the last word, and *Interface* states how the central buffer treats a
-       dropped flit's words. CRC drops are counted per port.
+       the header's VC on every word of a flit, the flit is provisional until ``xbar_drop``
+       or ``xbar_commit`` on its last word, and *Interface* states how the central buffer
+       treats a dropped flit's words. CRC drops are counted per port.
      - ``+test=header`` and ``+test=virus``, which corrupt header bits
    * - 6
      - A tile's core reset alone, while the ring runs, leaves a ring access to a core register

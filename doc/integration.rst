@@ -65,8 +65,11 @@ both. The mean clock arrival at the block's registers, from the clock pins, is 6
 
 A core reset is a link reset. After it the tile expects sequence number 0 and reports an
 acknowledgment of 4095, so the link partner must restart its sequence as well. Words that arrive
-before the reset has passed the block's synchronizer and pipeline (up to six ``core_clk``
-cycles after ``core_rst_n`` rises) are not taken. A ring reset alone leaves traffic running and
+before the reset has passed the block's synchronizer and pipeline are not taken: words are
+taken from the 7th ``core_clk`` edge after ``core_rst_n`` rises, or the 8th where the
+synchronizer's first stage resolves late. Both clocks must run while either reset is low. The
+central buffer must be cleared by the block's core reset and return no credit on ``cb_`` for a
+flit that it took before it. A ring reset alone leaves traffic running and
 drops any ring access in progress without a response.
 
 Management ring

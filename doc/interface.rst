@@ -146,7 +146,7 @@ Tile ports
      - out
      - 4
      - east
-     - VC of the flit, provisional until the last word
+     - the header's VC, the same on every word of a flit
    * - ``xbar_first``
      - out
      - 1
@@ -413,7 +413,8 @@ A value that passes N registers inside the tile is sampled downstream at edge N.
      - edges
    * - ``fec_`` word to the same word at ``xbar_``
      - 5 (the crossbar samples it at edge 5)
-   * - last word of a flit to ``tx_ack_valid`` or ``tx_replay_valid``
+   * - last word of a flit (for a flit ended early, the start word that ends it) to
+       ``tx_ack_valid`` or ``tx_replay_valid``
      - 5 (the bound is 6)
    * - last word of a good flit to ``tx_peer_valid``
      - 5
@@ -423,6 +424,8 @@ A value that passes N registers inside the tile is sampled downstream at edge N.
      - one more edge (the top's retiming stage)
    * - ``cb_valid`` at the top to ``pool_ret_valid`` at the tile
      - 2
+   * - ``cb_valid`` at the top to ``tx_credit_valid``
+     - 5 at the earliest
    * - ``pool_req_valid`` at the tile to ``pool_grant_valid`` at the tile
      - 3 at the earliest
 
@@ -449,7 +452,8 @@ Every word of an open flit reaches ``xbar_`` five edges after it was sampled, wi
 ``xbar_first`` on word 0 and ``xbar_last`` on word 3. ``xbar_vc`` on every word of a flit is
 the header's ``vc`` field, or 0 if that field is ``VC_COUNT`` or more or the flit is a control
 flit. Exactly one of ``xbar_commit`` and ``xbar_drop`` is set on the last word; both are 0 on
-other words. The central buffer may store the words of a flit under ``xbar_vc`` as they
+other words, and ``xbar_first``, ``xbar_last``, ``xbar_commit`` and ``xbar_drop`` are 0 in every
+cycle with ``xbar_valid`` at 0. The central buffer may store the words of a flit under ``xbar_vc`` as they
 arrive, and must free them, and return no credit, when the last word carries ``xbar_drop``.
 
 Sequence check
@@ -465,8 +469,9 @@ The tile keeps an expected sequence number ``E`` (0 after reset) and a state, ``
      - normal
      - replay wait
    * - bad CRC, uncorrectable word, or ended early by a new start word
-     - drop; count in ``CRC_ERRORS`` (or ``FRAMING_ERRORS`` for the last case); raise a replay
-       request for ``E``; enter replay wait
+     - drop; count in ``CRC_ERRORS``, except that a flit ended early counts in
+       ``FRAMING_ERRORS`` alone, whatever its sideband; raise a replay request for ``E``; enter
+       replay wait
      - drop; count as in normal
    * - good control flit
      - drop; count in ``CONTROL_FLITS``
@@ -485,12 +490,13 @@ An accepted flit is committed to ``xbar_`` unless its ``vc`` is ``VC_COUNT`` or 
 partner holds no credit on its VC (``held`` is 0). Such a flit is dropped and counts in
 ``PORT_ERRORS``, but it is still accepted: ``E`` advances and it is acknowledged, so that a
 partner configured for more VCs cannot make the port replay for ever. A committed flit counts
-in ``COMMITTED[vc]``. A data flit with a good CRC and a valid VC that is dropped for any other
-reason counts in ``DROPPED[vc]``.
+in ``COMMITTED[vc]``. A good data flit with a valid VC that is dropped for any other reason
+counts in ``DROPPED[vc]``.
 
 Entering replay wait starts the replay timer. While the tile is in replay wait, the timer counts
 core cycles, and when it reaches ``REPLAY_TIMEOUT`` the tile raises the replay request for ``E``
-again and restarts the timer. This happens without any received flit, so a lost request or a
+again and restarts the timer. A new ``REPLAY_TIMEOUT`` applies to the running timer, so a value
+at or below the count already reached expires at once. This happens without any received flit, so a lost request or a
 corrupted replay cannot stall the port. Each raised request pulses ``tx_replay_valid`` for one
 cycle with ``tx_replay_seq`` equal to ``E`` and counts in ``REPLAY_REQUESTS``. If the timer
 expires in the cycle in which the expected flit is accepted, the flit is accepted, the tile
@@ -499,7 +505,7 @@ returns to normal and no request is raised.
 Partner's fields
 ~~~~~~~~~~~~~~~~
 
-For every flit with a good CRC, data or control, accepted or dropped, the tile pulses
+For every good flit, data or control, accepted or dropped, the tile pulses
 ``tx_peer_valid`` and presents the flit's ``ack``, ``replay``, ``replay_seq``, ``credit``,
 ``credit_vc`` and ``credit_total`` fields. It does not filter them.
 
@@ -528,7 +534,8 @@ For each VC the tile keeps two counters, ``held`` (credits that the partner hold
 ``pending`` (credits waiting for export). After reset ``held`` is 0 and ``pending`` is
 ``PRIVATE_CREDITS``. Each cycle the tile exports at most one VC: the lowest-numbered VC at or
 after a round-robin pointer whose ``pending`` is not 0. It exports ``min(pending, 15)``, which
-moves from ``pending`` to ``held``. A committed flit takes one from ``held``. ``pool_ret_valid``
+moves from ``pending`` to ``held``. After an export on VC v the pointer moves to v + 1, and
+after the last VC to 0. A committed flit takes one from ``held``. ``pool_ret_valid``
 and ``pool_grant_valid`` each add one to ``pending`` of their VC. All of these may meet on one
 VC in one cycle, and each takes effect.
 
@@ -612,7 +619,7 @@ registers ignore writes and answer with status 0.
      - ``REPLAY_TIMEOUT``
      - RW
      - 512
-     - [15:0] replay timer period, in core cycles
+     - [15:0] replay timer period, in core cycles; 0 acts as 1
    * - 0x03
      - ``LOAN_THRESHOLD``
      - RW
@@ -742,9 +749,13 @@ Resets
 least 80 ns (85 ``core_clk`` or 20 ``ring_clk`` cycles), alone or together. The top synchronizes
 each into its own clock and passes it to the tiles through a register pipeline.
 
-A core reset clears every sequence, credit, framing, pool and counter state and every valid,
-first, last, commit and drop flag, and sets the register defaults above. While it lasts, and
-for a few cycles after, no ``fec_``, ``egr_in_``, ``cb_`` or ``pool_`` transfer is taken,
+Each reset pin is sampled as data in its own clock. A core reset takes effect at the 7th
+``core_clk`` edge after ``core_rst_n`` falls (the 8th where the synchronizer's first stage
+resolves late); until then the block runs on, with random state at power-on, and the words
+sampled in those cycles enter the pipeline and are then cleared. At that edge it clears every
+sequence, credit, framing, pool and counter state and every valid, first, last, commit and drop
+flag, and sets the register defaults above. From then until the release has passed the
+synchronizer and pipeline, no ``fec_``, ``egr_in_``, ``cb_`` or ``pool_`` transfer is taken,
 ``xbar_valid``, ``egr_out_valid`` and every ``tx_`` pulse are 0, and ring accesses to core
 registers are answered with status 1. The ring keeps running.
 
@@ -752,6 +763,7 @@ A ring reset clears the ring controller and every ring node, and drops any acces
 without a response. The core side and its traffic are not affected; an access that had reached
 a core register before the reset may or may not have taken effect.
 
-After a reset ends, a ring access in the first cycle is served normally once the reset has
-passed the synchronizers: a request that arrives before then is answered with status 1 (core
-reset) or is not answered (ring reset).
+A request at ``ring_in`` from the 11th ``ring_clk`` edge after ``ring_rst_n`` rises is served;
+before then packets at ``ring_in``, other stations' included, may be lost. After a core reset
+an access at ``ring_in`` from the 6th ``ring_clk`` edge after ``core_rst_n`` rises is served
+normally, and an earlier one may be answered with status 1.
