@@ -222,13 +222,15 @@ drop-sweep:
 toggle-rates:
 	python3 scripts/toggle_rates.py --threads $(THREADS)
 
-# flat timing reads the parasitics that each level's sign-off run extracts
+# flat timing and scan_en's settling read the parasitics that each level's sign-off run extracts
 # every check runs whatever the verdict of the one before; the target fails if any failed
 own-checks:
 	status=0; \
 	python3 scripts/tile_early_derate.py --results $(TILE_RESULTS) || status=1; \
 	python3 scripts/flat_timing.py --threads $(THREADS) || status=1; \
 	python3 scripts/vt_share.py $(TILE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v || status=1; \
+	python3 scripts/scan_enable_settle.py --level llr_tile --threads $(THREADS) || status=1; \
+	python3 scripts/scan_enable_settle.py --level llr_top --threads $(THREADS) || status=1; \
 	python3 scripts/utilization.py $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/6_final.odb \
 	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/6_final.odb || status=1; \
 	test $$status -eq 0
@@ -286,13 +288,26 @@ define handoff_liberty
 	  --supply VDD VSS --tied-like $(HANDOFF_TIED_LIKE)
 endef
 
-# slack at each port of one level, in one mode at one corner, under the mode's SDC
+# Slack at each port of one level, in one mode at one corner, under the mode's SDC. The session also writes the
+# constraints as it holds them, from which the hand-off's SDC of that mode and corner is written with every port
+# delay counted from the clock's edge at its port; plain OpenSTA then reads that SDC with the hand-off's netlist
+# and parasitics alone, and its port slacks must equal the session's.
 define handoff_ports
 	HANDOFF_LIBRARIES="$(call handoff_libraries,$(1),$(3))" HANDOFF_ODB=$(call level_results,$(1))/6_final.odb \
 	  HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_SPEF=build/signoff/$(1)/parasitics/$(3).spef \
-	  HANDOFF_PORTS=$(HANDOFF)/$(1)/reports/ports/$(2)_$(3) \
+	  HANDOFF_PORTS=$(HANDOFF)/$(1)/reports/ports/$(2)_$(3) HANDOFF_WRITTEN=$(HANDOFF_WORK)/$(1)_$(2)_$(3) \
 	  $(HANDOFF_OPENROAD) flow/llr_top/handoff_ports.tcl > $(HANDOFF)/logs/$(1)_ports_$(2)_$(3).log 2>&1 \
 	  || { tail -5 $(HANDOFF)/logs/$(1)_ports_$(2)_$(3).log; exit 1; }
+	python3 scripts/handoff.py sdc --written $(HANDOFF_WORK)/$(1)_$(2)_$(3).written.sdc \
+	  --references $(HANDOFF_WORK)/$(1)_$(2)_$(3).references.tsv --source constraints/$(1)_$(2).sdc --corner $(3) \
+	  --out $(HANDOFF)/$(1)/sdc/$(1)_$(2)_$(3).sdc
+	HANDOFF_LIBRARIES="$(call handoff_libraries,$(1),$(3))" HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_CELL=$(1) \
+	  HANDOFF_SPEF=$(HANDOFF)/$(1)/spef/$(1).$(3).spef HANDOFF_SDC=$(HANDOFF)/$(1)/sdc/$(1)_$(2)_$(3).sdc \
+	  HANDOFF_PORTS=$(HANDOFF_WORK)/$(1)_$(2)_$(3).resolved.tsv \
+	  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/llr_top/handoff_sdc_check.tcl \
+	  > $(HANDOFF)/logs/$(1)_sdc_$(2)_$(3).log 2>&1 || { tail -5 $(HANDOFF)/logs/$(1)_sdc_$(2)_$(3).log; exit 1; }
+	python3 scripts/handoff.py compare --expected $(HANDOFF)/$(1)/reports/ports/$(2)_$(3).tsv \
+	  --found $(HANDOFF_WORK)/$(1)_$(2)_$(3).resolved.tsv
 
 endef
 
@@ -304,7 +319,7 @@ handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF)/logs $(HANDOFF)/doc $(HANDOFF)/reports
 
-# layouts, netlists, parasitics, constraints and sign-off reports
+# layouts, netlists, parasitics and sign-off reports; the SDCs follow with the port timing
 	set -e; for level in $(HANDOFF_LEVELS); do \
 	  results=$(FLOW_WORK)/results/asap7/$$level/base; \
 	  mkdir -p $(HANDOFF)/$$level/spef $(HANDOFF)/$$level/sdc $(HANDOFF)/$$level/reports/timing \
@@ -320,7 +335,6 @@ handoff:
 	      done; \
 	    done; \
 	  done; \
-	  cp $(foreach mode,$(HANDOFF_MODES),constraints/$${level}_$(mode).sdc) $(HANDOFF)/$$level/sdc/; \
 	  cp build/signoff/$$level/report.json $(HANDOFF)/$$level/reports/signoff.json; \
 	  cp build/signoff/$$level/ir/VDD.log build/signoff/$$level/ir/VSS.log build/signoff/$$level/ir/VDD.voltage.csv \
 	    build/signoff/$$level/ir/VSS.voltage.csv $(HANDOFF)/$$level/reports/ir/; \

@@ -15,6 +15,32 @@ report_parasitic_annotation
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 
+# The constraints as this session holds them, and the clock arrival at each register that the SDC's helper took
+# as a port reference (at_mean_arrival), with the mean over the registers: scripts/handoff.py sdc writes from
+# these an SDC whose port delays count from the clock's edge at its port, which any SDC timer reads.
+write_sdc -no_timestamp -digits 4 $::env(HANDOFF_WRITTEN).written.sdc
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+set references [open $::env(HANDOFF_WRITTEN).references.tsv w]
+puts $references "clock\treference_pin\tlate_ps\tearly_ps\tmean_ps"
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  set pin $::clock_arrival::chosen($key)
+  set clock [lindex [split $key ,] 0]
+  set row [list $clock [sta::get_full_name $pin]]
+  foreach side {max min} {
+    set found ""
+    dict for {edge seconds} [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side] {
+      lassign $edge edge_clock corner transition
+      if {$edge_clock eq $clock && $transition eq "rise"} { set found [sta::time_sta_ui $seconds] }
+    }
+    if {$found eq ""} { error "no $side rise arrival of $clock at [sta::get_full_name $pin]" }
+    lappend row [format %.4f $found]
+  }
+  lappend row [format %.4f [mean_clock_arrival $clock]]
+  puts $references [join $row \t]
+}
+close $references
+
 # worst paths through the ports
 set paths $::env(HANDOFF_PORTS).rpt
 report_checks -from [all_inputs] -path_delay max -group_path_count 3 -fields {slew cap fanout} > $paths
@@ -23,37 +49,9 @@ report_checks -to [all_outputs] -path_delay max -group_path_count 3 -fields {sle
 report_checks -to [all_outputs] -path_delay min -group_path_count 3 -fields {slew cap fanout} >> $paths
 
 # slack of each port
-set block [ord::get_db_block]
-set rows {}
-foreach direction {input output} ports [list [all_inputs] [all_outputs]] {
-  foreach port $ports {
-    set name [get_full_name $port]
-    set net [[$block findBTerm $name] getNet]
-    # An open or tied port has no paths, but its slack properties still read as numbers.
-    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      lappend rows [list $name $direction unconnected unconnected]
-      continue
-    }
-    set value [sta::pin_sim_logic_value [sta::find_pin $name]]
-    if {$value in {0 1}} {
-      lappend rows [list $name $direction constant_$value constant_$value]
-      continue
-    }
-    set row [list $name $direction]
-    foreach property {slack_max slack_min} {
-      set slack [get_property $port $property]
-      if {![string is double -strict $slack] || abs($slack) > 1e20} {
-        lappend row unconstrained
-      } else {
-        lappend row [format %.2f $slack]
-      }
-    }
-    lappend rows $row
-  }
+proc database_connected {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2}]
 }
-set table [open $::env(HANDOFF_PORTS).tsv w]
-puts $table "port\tdirection\tsetup_slack_ps\thold_slack_ps"
-foreach row [lsort -dictionary -index 0 $rows] {
-  puts $table [join $row \t]
-}
-close $table
+source [file join [file dirname [info script]] port_slacks.tcl]
+write_port_slacks $::env(HANDOFF_PORTS).tsv database_connected
