@@ -15,6 +15,7 @@ parasitics, and on any missing input, failed session or unread line. The default
 
 import argparse
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -25,6 +26,8 @@ import flat_timing  # noqa: E402  (libraries of a corner, Vt of the netlists)
 ROOT = flat_timing.ROOT
 RESULTS = "build/flow/results/asap7/{level}/base"
 KINDS = ("flip_flop", "clock_gate")
+# a tile copy in the top's netlist; the top's own hierarchical cells (its reset pipelines) stay the top's
+TILE_INSTANCE = re.compile(r"gen_tile\[[0-9]+\]\.u_tile")
 
 
 def fail(message):
@@ -106,7 +109,7 @@ def main():
         part = "top"
         if arguments.level == "llr_top":
             head = pin.split("/", 1)[0]
-            if head.startswith("gen_tile[") and "/" in pin:
+            if "/" in pin and TILE_INSTANCE.fullmatch(head):
                 part = head
         elif arguments.level == "llr_tile":
             part = "tile"
