@@ -125,6 +125,22 @@ shift at 100 MHz. Chain 7 holds 145 ``ring_clk`` flip-flops in each tile and 252
 1,412 in all. The order is tile 0 to tile 7, then the top's own flip-flops. Shift runs with
 ``scan_en`` at 1 on both clocks at 100 MHz; capture uses the functional clocks.
 
+``scan_en`` changes only between the last shift edge and the first capture edge, and back
+between the last capture edge and the first shift edge, and every SE pin of the block's scan
+flip-flops and clock gates must have settled in between. No sign-off mode times it, since each
+holds it constant. Both levels' flows bound it instead: an input delay of 375 ps against
+``core_clk`` and 4 ns from the pin, through the tiles' views at the top. On the final layouts
+(the layout of commit ``d0b2e84``, run of 2026-12-28; slow corner, sign-off's parasitics,
+``scripts/scan_enable_settle.py``) a change at the east-edge pin reaches the last of the block's
+47,954 SE pins after 1.88 ns (the top read flat, tiles included: tile 0's, the farthest), the
+top's own 5,314 after at most 1.44 ns, and inside a tile the last of its 5,330 at most 1.05 ns
+after its own ``scan_en`` pin. With the kit's SE setup at SS (at most 122 ps for the scan
+flip-flops and 155 ps for the clock gates) and no credit for the clock's insertion delay, the
+block's settling time is 2.1 ns: the tester must hold ``scan_en`` at its new value at the pin
+at least 2.1 ns before the next capture or shift edge at the clock pins. The check fails a
+layout whose latest arrival exceeds the flows' bound of 3.625 ns (4 ns less the 375 ps input
+delay).
+
 Hand-off views
 --------------
 
@@ -166,7 +182,13 @@ file is listed with its size and checksum in ``MANIFEST.txt``.
      - one for each corner; the kit has one RC corner, so the three are the same
    * - SDC
      - top, tile
-     - ``func`` and ``shift`` modes
+     - one file for each mode (``func``, ``shift``) and corner (SS, TT, FF), written by ``make
+       handoff`` from the constraints as its port-timing session holds them on the final layout
+       with sign-off's parasitics (``write_sdc``, then ``scripts/handoff.py sdc``); each reads in
+       any SDC timer without the repository or the sign-off installation. Port delays count from
+       the clock's edge at the block's clock port (below). ``make handoff`` reads each file in
+       plain OpenSTA with the hand-off's netlist and SPEF alone and fails unless every port's
+       setup and hold slack is within 0.05 ps of its slack under the repository's SDC
    * - reports
      - top, tile
      - setup and hold at every corner and mode, port slack, flat timing, static drop and the
@@ -174,6 +196,17 @@ file is listed with its size and checksum in ``MANIFEST.txt``.
    * - register map
      - top
      - *Ring register map*, generated from the RTL
+
+The port budgets (*Specification*, "Port budgets at the top", and the tile's table beside it)
+count from the mean clock arrival at the block's registers: the repository's SDCs take as
+reference the register whose clock arrival lies nearest that mean at every corner
+(``at_mean_arrival`` of the sign-off installation, which runs only in OpenSTA on the block's own
+database). In the hand-off SDCs that register's late clock arrival is added to each ``-max``
+input delay and taken from each ``-max`` output delay, and its early arrival likewise for
+``-min``, so each delay there counts from the ideal clock edge at the port. The header of each
+file names the register and gives its late and early arrival and the mean over all registers
+at that corner. In the port slack tables (``reports/ports``) a clock's own port reads
+``clock``.
 
 Power
 -----
