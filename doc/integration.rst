@@ -59,9 +59,9 @@ Clocks and resets
      - active low, asynchronous, held low for at least 80 ns
 
 The two resets may be asserted alone or together, in any order, and the block synchronizes
-both. The mean clock arrival at the block's registers, from the clock pins, is 626 ps for
-``core_clk`` and 545 ps for ``ring_clk`` at SS, 489 and 428 ps at TT, and 410 and 361 ps at FF
-(the release run of commit ``6cdd9b5``, release 1.1, sign-off).
+both. The mean clock arrival at the block's registers, from the clock pins, is 625 ps for
+``core_clk`` and 544 ps for ``ring_clk`` at SS, 488 and 426 ps at TT, and 408 and 359 ps at FF
+(sign-off of the layout of commit ``d0b2e84``, run of 2026-12-28).
 
 A core reset is a link reset. After it the tile expects sequence number 0 and reports an
 acknowledgment of 4095, so the link partner must restart its sequence as well. Words that arrive
@@ -216,10 +216,10 @@ the two rails alternating as a checkerboard, with each bump landing on the block
 under a 20 um square. The block's M8 and M9 mesh spreads the current to the tiles. The drop is
 checked at the worst offset of the array against a tile, found in steps of at most 5 um over
 one period, so the array may sit at any offset to the block as long as its pitch and
-checkerboard are kept. At 1.2 times the power-virus load a tile cell drops at most 2.03% on VDD
-and 1.74% on VSS at the worst offset, and 1.21% and 1.00% at the array position of the sign-off
-run, against 3% (the release run of commit ``6cdd9b5``, release 1.1, whose top's own cells draw
-45.99 mW under the virus with their hold buffers). The tile's own drop (0.33% VDD, 0.35% VSS at
+checkerboard are kept. At 1.2 times the power-virus load a tile cell drops at most 2.02% on VDD
+and 1.73% on VSS at the worst offset, and 1.20% and 1.00% at the array position of the sign-off
+run, against 3% (the layout of commit ``d0b2e84``, run of 2026-12-28, whose top's own cells draw
+45.37 mW under the virus with their hold buffers). The tile's own drop (0.33% VDD, 0.35% VSS at
 the virus run's power) is spread over the core: its clock cells stand on the centres of the M5
 strap pairs, which cleared release 1.0's hot spot at the egress stages' clock gates, and its M5
 straps are centred on the core, which cleared the earlier one along its east edge (run records
@@ -234,15 +234,16 @@ of both releases).
      - block
    * - power virus (``+test=virus``)
      - 25.34 mW
-     - 45.99 mW
-     - 248.74 mW
+     - 45.37 mW
+     - 248.12 mW
    * - sustained workload (``+test=workload``)
      - 18.39 mW
      - 30.05 mW
      - 177.2 mW (eight tiles and the top's own cells)
 
-The virus figures are sign-off's on the release run of commit ``6cdd9b5`` (release 1.1). The
-workload figures come from ``make toggle-rates`` in the same run, each level's own cells with
+The virus figures are sign-off's on the layout of commit ``d0b2e84`` (run of 2026-12-28). The
+workload figures come from ``make toggle-rates`` in the release run of commit ``6cdd9b5``
+(release 1.1), each level's own cells with
 their clock trees at TT with sign-off's TT parasitics (its virus figures: 25.34 mW and 46.14 mW):
 toggles a net a cycle, counted over every net of the routed netlist that the bench traced, reset
 included, are 0.369 (virus) and 0.227 (workload) in the tile and 0.541 and 0.340 in the top's
@@ -252,15 +253,18 @@ Not checked
 -----------
 
 Glitch power has not been measured, and the ring's access latency only in RTL simulation
-(*Management ring*). Both levels give SIGNOFF PASS in one ``make signoff`` from a clean checkout
-of commit ``6cdd9b5`` (release 1.1), with nothing on the pending list, and every own check of
-that run passes, flat timing across both levels included (run record of release 1.1). The top's
-hold margin is small: +2.3 ps at FF in sign-off and +1.79 ps in flat timing, on the tiles'
-``egr_in_data`` inputs. The top's worst own cells for drop are clock leaf buffers in the credit
-pool's stretch of the spine (0.486% VDD, 0.463% VSS at the virus run's power, against 1.25%).
+(*Management ring*). Both levels give SIGNOFF PASS on the layout of commit ``d0b2e84``, built
+stage by stage from a clean checkout, with nothing on the pending list, and every own check of
+that run passes, flat timing across both levels and scan_en's settling included (run record of
+2026-12-28); the top's ``signoff run --release`` was not run on it. The top's margins are small:
+setup +2.6 ps at SS, hold +2.4 ps at FF in sign-off and +1.81 ps in flat timing. The top's worst
+own cells for drop are clock leaf buffers in the credit pool's stretch of the spine (0.486% VDD,
+0.441% VSS at the virus run's power, against 1.25%).
 The Liberty sessions of ``make handoff`` report unannotated drivers
-against sign-off's SPEF: 533 for the tile and 493 for the top on release 1.1's databases (533
-and 482 on release 1.0's). The tile's, read at TT on release 1.0's databases, are the clock tree's dummy loads (``clkload*``, 487, whose outputs drive
+against sign-off's SPEF: 533 for the tile and 484 for the top on the layout of commit
+``d0b2e84`` (533 and 493 on release 1.1's databases, 533 and 482 on release 1.0's); the top's
+were not listed on the new layout, whose netlist still holds the 8 unloaded ring-clock buffers
+named below. The tile's, read at TT on release 1.0's databases, are the clock tree's dummy loads (``clkload*``, 487, whose outputs drive
 no net) and 46 ``fec_side`` input bits that the tile does not read (sideband bits with no load),
 and no driven net is among them. The top's, listed at TT, are 474 (release 1.0) or 485
 (release 1.1) dummy loads of its clock tree and 8 ring-clock tree buffers (``clkbuf_1_0__f_clock_trunk_ring_clk_net_*``)

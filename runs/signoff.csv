@@ -14,16 +14,16 @@ llr_tile,synth_cells,21352
 llr_tile,timed_endpoints,23660
 llr_tile,wire_length_um,160888
 llr_top,bench_port_gbps,544
-llr_top,cell_area_um2,5880.14
+llr_top,cell_area_um2,5817.1
 llr_top,core_area_um2,110817
 llr_top,die_area_um2,110871
 llr_top,excepted_endpoints,132
 llr_top,exceptions,19
-llr_top,hold_slack_ns,0.002267
+llr_top,hold_slack_ns,0.002438
 llr_top,max_delays_ns,14.9412
 llr_top,period_ns,0.941176
-llr_top,power_mw,248.743
-llr_top,setup_slack_ns,0.009079
+llr_top,power_mw,248.117
+llr_top,setup_slack_ns,0.002649
 llr_top,synth_cells,16571
 llr_top,timed_endpoints,58580
-llr_top,wire_length_um,636323
+llr_top,wire_length_um,639266

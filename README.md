@@ -9,16 +9,74 @@ crossbar's 576-bit egress bus through in exactly two cycles. The top `llr_top` h
 hardened `llr_tile` copies in one column and a spine with the crossbar retiming stage, a credit
 pool shared across the ports, the register-ring controller and the reset synchronizers.
 
-![routed tile](runs/images/llr_tile_routed_release_1_1.png) ![whole top](runs/images/llr_top_routed_whole_release_1_1.png)
+![routed tile](runs/images/llr_tile_routed_release_1_1.png) ![whole top](runs/images/llr_top_routed_whole_d0b2e84.png)
 
 The routed tile (54.3 by 135.5 um, west edge on the left: horizontal wires in blue, vertical in
 red, M6 power straps in green) and the whole routed top (100.0 by 1,108.6 um, tile 0 at the north,
 at the scale its height allows: the tile column with the top's M7 pairs over it, and the spine on
-the right), both from the GDS of the release run of commit `6cdd9b5` (release 1.1).
+the right): the tile from the GDS of the release run of commit `6cdd9b5` (release 1.1), drawn
+byte for byte the same from the run of 2026-12-28, and the top from that run's GDS, the layout of
+commit `d0b2e84`.
 
 ## Status
 
-**Release 1.1 is commit `6cdd9b5`.** Its RTL and flow are those of `9b8bf54`; the commits between
+**The layout of record is that of commit `d0b2e84`**, which gives the top's flow the tile's bound on
+`scan_en` (an input delay against `core_clk` and 4 ns from the pin, in place of a false path),
+measures `scan_en`'s settling on both levels' final layouts (`scripts/scan_enable_settle.py`),
+and hands off SDCs that any timer reads. Its RTL, the tile's flow and every other constraint are
+those of release 1.1 (`6cdd9b5`, below), the last named release. The figures below come from
+one run of the Makefile's stages from a fresh clone with an empty `build/`, on this machine at 8
+threads on 2026-12-28: `make tile` (00:26 to 01:11) on `2aefb9f`, whose tile flow is release
+1.1's, then from `d0b2e84` on (the top's flow SDC) `make top-flow` beside `make signoff-tile`
+(01:11 to 04:02), `make signoff-top` beside `make scan-shift reset-sim` (04:02 to 05:17), then
+from `776821c` on `make own-checks drop-sweep toggle-rates` with `make handoff` beside them
+(05:17 on; the toggle-rate run had not ended when this was written). No file of the flows changed after `d0b2e84`. Its record is
+`runs/2026-12-28_scan_en_and_handoff_sdc.rst`, and `runs/signoff.csv` holds its `--record` rows.
+
+- `llr_tile` gives **SIGNOFF PASS** (27 checks, `lock` included), and `signoff run --release`
+  on the same databases SIGNOFF PASS (28 checks): setup +6.4 ps at SS, hold +6.3 ps at FF,
+  25.34 mW under the power virus, drop 0.33% VDD and 0.35% VSS, 27,352 placed cells, every
+  figure as in release 1.1 (its routed picture and drop map are byte for byte release 1.1's).
+- `llr_top` gives **SIGNOFF PASS** (29 checks, `lock` included, nothing pending; the outline
+  goal of at most 110,871 um2 met at 110,870.9 um2): setup +2.6 ps at SS (+159.1 TT, +221.9
+  FF), hold +2.4 ps at FF, port skew 36.2 ps, clock-pin slew at most 47.9 ps at TT, DRC, LVS and
+  routing clean, 248.12 mW under the power virus (the top's own cells 45.37 mW), drop 0.88% VDD
+  and 0.76% VSS at the tiles' supply pins (the top's own cells at most 0.49% and 0.44%), 52,403
+  placed cells (15,081 hold buffers). `signoff run --release` of the top was not run on these
+  databases.
+- `scan_en`: the top's flow now times it (input delay 375 ps, 4 ns from the pin), and its tree
+  has 1,346 drivers to 47,954 SE pins. `scripts/scan_enable_settle.py` (in `make own-checks`)
+  reads its latest arrival on the final layouts at SS: 1.88 ns to the last SE pin of the block
+  (tile 0's), 1.44 ns to the top's own, 1.05 ns inside a tile from its pin, against 3.625 ns;
+  the block's settling time, 2.1 ns with the SE setup, is in `doc/integration.rst`, "Scan".
+- Own checks of that run: scan shift at both levels on the final netlists (8 chains each), the
+  four-state reset simulation (1,001 core and 236 ring cycles), the tiles' early derate (0.84
+  against at most 0.8570), flat timing (setup +2.65 ps at SS, hold +1.81 ps at FF on
+  `egr_in_data[225]` into tile 4, hierarchical +2.44 ps; hierarchical at most 1.15 ps better on
+  any listed endpoint), Vt share (0% SLVT; tile 25.1% LVT, top 14.8%), utilization (tile 53.70%
+  placed, 63.47% final; top 9.27% and 12.23%), scan_en's settling at both levels and the drop
+  sweep (2.02% VDD and 1.73% VSS at the worst offset, 1.20% and 1.00% at the real positions):
+  all pass. The toggle-rate run (`make toggle-rates`) had not ended when this was written.
+- `make handoff` from these databases (05:30 to 05:57, exit 0): 130 files, 649.6 MB. Each
+  level's SDCs are now one for each mode and corner (12 in all) with port delays from the
+  clock's edge at its port; plain OpenSTA read each with the hand-off's netlist and SPEF alone,
+  and every port's setup and hold slack came within 0.01 ps of its slack under the repository's
+  SDC (2,452 tile ports, 18,647 top ports). Its Liberty sessions report 533 unannotated drivers
+  for the tile and 484 for the top (493 in release 1.1; not listed this time). Its copies of
+  the integration notes are those of `776821c`, with the new scan and SDC text but release
+  1.1's power, drop and clock-arrival figures.
+- Open and weak points: setup at the top is +2.6 ps at SS (+9.1 ps in release 1.1) and hold
+  +2.4 ps at FF; port skew 36.2 ps and clock-pin slew 47.9 ps (31.5 and 43.5 ps in release 1.1;
+  limits 47.1 and 60 ps), not read to their cause; the top's worst own cells for drop are still
+  clock leaf buffers in the credit pool's stretch of the spine (east edge, (96.6, 557.3) um on
+  VDD); the top's clock tree keeps the ring clock's branch to the tiles' former `ring_clk` taps,
+  16 BUFx24 and 8 buffers whose outputs drive nothing (counted in this layout's netlist;
+  `doc/integration.rst`).
+  RTL freeze stands at `bcb7ec0`.
+
+## Release 1.1
+
+Release 1.1 is commit `6cdd9b5`. Its RTL and flow are those of `9b8bf54`; the commits between
 them, and those after `6cdd9b5`, change documents, run records and the bench's printout only
 (the bench counts each ring access's latency since `bc43e19`). Release 1.0 (`f261fac`, below) is
 the release before it. The figures below come from one `make signoff` from a fresh clone of
@@ -172,7 +230,7 @@ and `llr_tile_drop_positions.png` (drop sweep), `llr_tile_ir_signoff.png` and
 | `model/` | Python reference model, Murphi protocol models |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | ORFS configuration and Tcl hooks for each level, shared scan scripts |
-| `scripts/` | the project's own checks: floorplan, port budgets, scan shift, reset, flat timing, Vt share, utilization, drop sweep, toggle rates, ring map, hand-off |
+| `scripts/` | the project's own checks: floorplan, port budgets, scan shift, scan_en settling, reset, flat timing, Vt share, utilization, drop sweep, toggle rates, ring map, hand-off |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification, interface, integration notes, design review |
@@ -201,6 +259,6 @@ OpenROAD, Verilator, Icarus Verilog, Python 3.11, and for `make model` the Debia
 | `make drop-sweep` | the tile cell's drop at every bump offset and at the real positions, with the model's margin against OpenROAD's analysis |
 | `make toggle-rates` | power-virus and workload toggle rates and power of both levels on the routed databases |
 | `make ring-map` | the ring register map from the RTL (`CHECK=1` compares the committed map) |
-| `make handoff` | GDS, LEF and Liberty of both levels, netlists, SPEF, SDC, timing, port and drop reports, the ring map and a manifest into `build/handoff` |
+| `make handoff` | GDS, LEF and Liberty of both levels, netlists, SPEF, an SDC for each mode and corner with port delays from the clock's edge (read back in plain OpenSTA against the repository's SDC), timing, port and drop reports, the ring map and a manifest into `build/handoff` |
 
 Builds go to `build/`.
