@@ -527,3 +527,25 @@ the last column.
      - 16,571 own
      - 5,880.1 (top's placed cells)
      - ``2026-12-27_release_1_1.rst``
+   * - layout of ``d0b2e84`` (tile)
+     - tile
+     - ``make tile`` from an empty ``build/`` on ``2aefb9f`` (release 1.1's tile flow): whole sign-off run SIGNOFF PASS (27 checks); ``signoff run --release`` PASS (28 checks); figures as release 1.1's
+     - +6.4 (sign-off, SS)
+     - 0
+     - +6.3 (sign-off, FF)
+     - --
+     - 0 router markers, no DRC marker
+     - 21,352
+     - 4,368.5 (placed and routed)
+     - ``2026-12-28_scan_en_and_handoff_sdc.rst``
+   * - layout of ``d0b2e84`` (top)
+     - top
+     - same build, the top's flow with scan_en timed (input delay, 4 ns from the pin): whole sign-off run SIGNOFF PASS (29 checks, nothing pending); own checks pass (scan_en settles in 1.88 ns); ``--release`` not run
+     - +2.6 (sign-off, SS)
+     - 0
+     - +2.4 (sign-off, FF; flat +1.8)
+     - --
+     - 0 router markers, no DRC marker
+     - 16,571 own
+     - 5,817.1 (top's placed cells)
+     - ``2026-12-28_scan_en_and_handoff_sdc.rst``
