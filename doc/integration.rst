@@ -238,15 +238,14 @@ of both releases).
      - 248.12 mW
    * - sustained workload (``+test=workload``)
      - 18.39 mW
-     - 30.05 mW
-     - 177.2 mW (eight tiles and the top's own cells)
+     - 29.66 mW
+     - 176.8 mW (eight tiles and the top's own cells)
 
 The virus figures are sign-off's on the layout of commit ``d0b2e84`` (run of 2026-12-28). The
-workload figures come from ``make toggle-rates`` in the release run of commit ``6cdd9b5``
-(release 1.1), each level's own cells with
-their clock trees at TT with sign-off's TT parasitics (its virus figures: 25.34 mW and 46.14 mW):
+workload figures come from ``make toggle-rates`` in the same run, each level's own cells with
+their clock trees at TT with sign-off's TT parasitics (its virus figures: 25.34 mW and 45.51 mW):
 toggles a net a cycle, counted over every net of the routed netlist that the bench traced, reset
-included, are 0.369 (virus) and 0.227 (workload) in the tile and 0.541 and 0.340 in the top's
+included, are 0.369 (virus) and 0.227 (workload) in the tile and 0.537 and 0.337 in the top's
 own logic.
 
 Not checked

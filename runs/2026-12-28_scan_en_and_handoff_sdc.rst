@@ -100,7 +100,7 @@ flows' files did not change after ``d0b2e84``):
      - **SIGNOFF PASS**, 29 checks; scan shift and reset pass
    * - ``make own-checks drop-sweep toggle-rates``, ``make handoff`` beside
      - ``776821c``
-     - 05:17 on
+     - 05:17 to 06:03
      - every own check passes; ``make handoff`` (05:30 to 05:57) exit 0
 
 The tile's figures equal release 1.1's to the last digit in ``report.json`` (setup +6.364 ps at
@@ -214,7 +214,9 @@ Own checks
        positions; the top's own cells at 45.37 mW (maps ``llr_tile_drop_worst_offset_d0b2e84.png``
        and ``llr_tile_drop_positions_d0b2e84.png``)
    * - ``make toggle-rates``
-     - running when this record was written
+     - tile 0.3686 (virus) and 0.2267 (workload) toggles a net a cycle, 25.34 and 18.39 mW;
+       the top's own cells 0.5373 and 0.3374, 45.51 and 29.66 mW (TT, sign-off's TT SPEF);
+       block under the workload 176.8 mW (release 1.1: 0.541 and 0.340, 46.14 and 30.05 mW)
 
 Hand-off
 --------

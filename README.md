@@ -30,7 +30,7 @@ threads on 2026-12-28: `make tile` (00:26 to 01:11) on `2aefb9f`, whose tile flo
 1.1's, then from `d0b2e84` on (the top's flow SDC) `make top-flow` beside `make signoff-tile`
 (01:11 to 04:02), `make signoff-top` beside `make scan-shift reset-sim` (04:02 to 05:17), then
 from `776821c` on `make own-checks drop-sweep toggle-rates` with `make handoff` beside them
-(05:17 on; the toggle-rate run had not ended when this was written). No file of the flows changed after `d0b2e84`. Its record is
+(05:17 to 06:03, exit 0). No file of the flows changed after `d0b2e84`. Its record is
 `runs/2026-12-28_scan_en_and_handoff_sdc.rst`, and `runs/signoff.csv` holds its `--record` rows.
 
 - `llr_tile` gives **SIGNOFF PASS** (27 checks, `lock` included), and `signoff run --release`
@@ -56,7 +56,9 @@ from `776821c` on `make own-checks drop-sweep toggle-rates` with `make handoff` 
   any listed endpoint), Vt share (0% SLVT; tile 25.1% LVT, top 14.8%), utilization (tile 53.70%
   placed, 63.47% final; top 9.27% and 12.23%), scan_en's settling at both levels and the drop
   sweep (2.02% VDD and 1.73% VSS at the worst offset, 1.20% and 1.00% at the real positions):
-  all pass. The toggle-rate run (`make toggle-rates`) had not ended when this was written.
+  all pass; toggle rates were taken (tile 0.369 virus and 0.227 workload toggles a net a cycle,
+  25.34 and 18.39 mW; the top's own cells 0.537 and 0.337, 45.51 and 29.66 mW; block under the
+  workload 176.8 mW).
 - `make handoff` from these databases (05:30 to 05:57, exit 0): 130 files, 649.6 MB. Each
   level's SDCs are now one for each mode and corner (12 in all) with port delays from the
   clock's edge at its port; plain OpenSTA read each with the hand-off's netlist and SPEF alone,
