@@ -75,12 +75,18 @@ from `776821c` on `make own-checks drop-sweep toggle-rates` with `make handoff` 
   16 BUFx24 and 8 buffers whose outputs drive nothing (counted in this layout's netlist;
   `doc/integration.rst`).
   RTL freeze stands at `bcb7ec0`.
+- Documents: since `9001932` *Interface*, *Specification* and the integration notes give the
+  reset entry and release in `core_clk` edges, the first ring access served after each reset,
+  the credit export's pointer, the `cb_valid` to `tx_credit_valid` latency, `REPLAY_TIMEOUT` at
+  0 and when rewritten, and what the central buffer must do across a core reset; a bench
+  written from them need not guess. No RTL changed.
 
 ## Release 1.1
 
 Release 1.1 is commit `6cdd9b5`. Its RTL and flow are those of `9b8bf54`; the commits between
-them, and those after `6cdd9b5`, change documents, run records and the bench's printout only
-(the bench counts each ring access's latency since `bc43e19`). Release 1.0 (`f261fac`, below) is
+them, and those after `6cdd9b5` up to `2aefb9f`, change documents, run records, the locked limits
+and the bench's printout only (the bench counts each ring access's latency since `bc43e19`);
+`d0b2e84` and later change the top's flow SDC, the own checks and `make handoff` (Status). Release 1.0 (`f261fac`, below) is
 the release before it. The figures below come from one `make signoff` from a fresh clone of
 `6cdd9b5` with an empty `build/`, on this machine at the Makefile's 8 threads (01:50 to 07:40
 UTC on 2026-12-27, 5 h 50 min, exit 0): both levels rebuilt from synthesis to GDS with every ECO
