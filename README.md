@@ -74,7 +74,20 @@ from `776821c` on `make own-checks drop-sweep toggle-rates` with `make handoff` 
   VDD); the top's clock tree keeps the ring clock's branch to the tiles' former `ring_clk` taps,
   16 BUFx24 and 8 buffers whose outputs drive nothing (counted in this layout's netlist;
   `doc/integration.rst`).
+  `+test=replay_loss` with the bench's own `+seed=9` (not one of the sign-off runs) fails on a
+  bench step, not on an output: in four attempts no stale replay request reached the partner
+  model on port 3, so that case depends on the seed.
   RTL freeze stands at `bcb7ec0`.
+- Bench: the top's bench checks that `xbar_first`, `xbar_last`, `xbar_commit` and `xbar_drop`
+  are 0 in every judged cycle with `xbar_valid` at 0, while a core reset is held and after it,
+  as *Interface* states. A crossbar retiming register that keeps its value through a reset
+  (`out_commit` without its reset in `rtl/llr_retime.sv`) fails `+test=reset_min` and
+  `+test=framing` at sign-off's start state (first at core cycles 1,277 and 2,085); every run of
+  the twelve passes on the RTL as it stands (`signoff run --only design,bench`).
+  `+test=reset_core` does not show it: its three resets enter while no port's output word is a
+  last word. The bench is no input of the layout, which stays that of `d0b2e84`; the gate
+  simulations of that layout's sign-off ran the bench without this check, and have not been run
+  with it.
 - Documents: since `9001932` *Interface*, *Specification* and the integration notes give the
   reset entry and release in `core_clk` edges, the first ring access served after each reset,
   the credit export's pointer, the `cb_valid` to `tx_credit_valid` latency, `REPLAY_TIMEOUT` at
