@@ -198,7 +198,8 @@ early:
 	$(SIGNOFF) signoff/llr_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb --out build/signoff/early_tile
 	$(SIGNOFF) signoff/llr_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
-ci: model-python bench coverage mutants tile-place floorplan-check
+# reset-sim needs only the RTL: a control output that a reset leaves unknown fails it
+ci: model-python bench reset-sim coverage mutants tile-place floorplan-check
 	$(TILE_FLOW) place
 	$(MAKE) --no-print-directory tile-views-placed top-synth early
 

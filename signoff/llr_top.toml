@@ -96,3 +96,11 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# the project's own four-state reset simulation (make reset-sim) against a control output that
+# keeps its value through a reset: xbar_commit stays unknown while the core reset is held inside
+[[fault]]
+name = "retime_commit_no_reset"
+patch = "tests/faults/retime_commit_no_reset.patch"
+command = "python3 scripts/reset_sim.py"
+says = "RESET X FAIL"

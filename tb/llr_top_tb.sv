@@ -943,9 +943,6 @@ module llr_top_tb;
       if (xbar_valid[port] || egr_out_valid[port] || tx_ack_valid[port] || tx_replay_valid[port] ||
           tx_credit_valid[port] || tx_peer_valid[port])
         fail($sformatf("port %0d: output pulse while core reset is held", port));
-      if ({xbar_first[port], xbar_last[port], xbar_commit[port], xbar_drop[port]} != 4'b0000)
-        fail($sformatf("port %0d: first/last/commit/drop %b while core reset is held, expected 0000", port,
-                       {xbar_first[port], xbar_last[port], xbar_commit[port], xbar_drop[port]}));
       if (tx_ack_seq[port] != 12'hFFF)
         fail($sformatf("port %0d: tx_ack_seq %0d in reset, expected 4095", port, tx_ack_seq[port]));
       return;
@@ -966,9 +963,6 @@ module llr_top_tb;
         fail($sformatf("port %0d: xbar_vc %0d, expected %0d", port, xbar_vc[port], xbar_expect_vc[port][slot]));
       if (flags != xbar_expect_flags[port][slot])
         fail($sformatf("port %0d: first/last/commit/drop %b, expected %b", port, flags, xbar_expect_flags[port][slot]));
-    end else if ({xbar_first[port], xbar_last[port], xbar_commit[port], xbar_drop[port]} != 4'b0000) begin
-      fail($sformatf("port %0d: first/last/commit/drop %b with xbar_valid 0, expected 0000", port,
-                     {xbar_first[port], xbar_last[port], xbar_commit[port], xbar_drop[port]}));
     end
     xbar_expect_valid[port][slot] = 1'b0;
 

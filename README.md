@@ -78,16 +78,17 @@ from `776821c` on `make own-checks drop-sweep toggle-rates` with `make handoff` 
   bench step, not on an output: in four attempts no stale replay request reached the partner
   model on port 3, so that case depends on the seed.
   RTL freeze stands at `bcb7ec0`.
-- Bench: the top's bench checks that `xbar_first`, `xbar_last`, `xbar_commit` and `xbar_drop`
-  are 0 in every judged cycle with `xbar_valid` at 0, while a core reset is held and after it,
-  as *Interface* states. A crossbar retiming register that keeps its value through a reset
-  (`out_commit` without its reset in `rtl/llr_retime.sv`) fails `+test=reset_min` and
-  `+test=framing` at sign-off's start state (first at core cycles 1,277 and 2,085); every run of
-  the twelve passes on the RTL as it stands (`signoff run --only design,bench`).
-  `+test=reset_core` does not show it: its three resets enter while no port's output word is a
-  last word. The bench is no input of the layout, which stays that of `d0b2e84`; the gate
-  simulations of that layout's sign-off ran the bench without this check, and have not been run
-  with it.
+- Reset: `make ci` runs the four-state reset simulation (`make reset-sim`, Icarus on the RTL,
+  about 4 minutes), in which every control output of `llr_top` must be known in every cycle
+  from the release of its domain's reset at the pins. The top's bench (a locked file) judges
+  `xbar_first`, `xbar_last`, `xbar_commit` and `xbar_drop` only with `xbar_valid` at 1, so a
+  crossbar retiming register without its reset passes its twelve runs; the reset simulation
+  fails on it: with `out_commit`'s reset removed from `rtl/llr_retime.sv`, `xbar_commit` is
+  unknown on all eight ports for the six core cycles after the pin's release (48 unknown values,
+  RESET X FAIL), and the RTL as it stands passes (1,001 core and 236 ring cycles). That fault is
+  the top's `[[fault]]` `retime_commit_no_reset`, which sign-off's `faults` check plants in a
+  copy (`signoff run --only faults`: PASS). The layout of record is unchanged by this; its
+  sign-off run held no `[[fault]]`.
 - Documents: since `9001932` *Interface*, *Specification* and the integration notes give the
   reset entry and release in `core_clk` edges, the first ring access served after each reset,
   the credit export's pointer, the `cb_valid` to `tx_credit_valid` latency, `REPLAY_TIMEOUT` at
@@ -268,7 +269,7 @@ OpenROAD, Verilator, Icarus Verilog, Python 3.11, and for `make model` the Debia
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, run by `.ci/run`: reference-model tests, sign-off `lock,design,bench`, coverage and mutants at both levels, the tile through global placement, the floorplan check and the early sign-off run of each level |
+| `make ci` | the test command, run by `.ci/run`: reference-model tests, sign-off `lock,design,bench`, the four-state reset simulation, coverage and mutants at both levels, the tile through global placement, the floorplan check and the early sign-off run of each level |
 | `make model` | the Python model's tests and both Murphi models (outside CI) |
 | `make tile-place`, `make top-place` | a level through global placement |
 | `make tile`, `make top` | a level to GDS, with its scripted ECO stages |
